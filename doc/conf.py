@@ -1,0 +1,3 @@
+project = "Neiva-DEMOD"
+root_doc = "index"
+exclude_patterns = []

@@ -1,0 +1,15 @@
+Neiva-DEMOD
+===========
+
+Neiva-DEMOD is the GMSK burst synchronizer and soft demodulator bank of a satellite AIS gateway, built in IHP SG13G2
+at 115 MHz from four hardened demodulator partitions and a top.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   algorithm
+   interface
+   estimates
+   integration
+   design_review
