@@ -29,7 +29,8 @@ their ``+test`` argument.
        An inverted NRZI start level gives a 4.8 kHz error at any Doppler.
      - high
      - A second pass at the found timing with a two-sample lag, against both polarities, picks polarity and alias
-       (unambiguous to +-9.6 kHz).
+       (unambiguous to +-9.6 kHz). The search itself must also cover both polarities, because against the
+       nominal pattern alone an inverted burst reached only about 1/64 of its peak magnitude.
      - ``+test=doppler``
      - open
    * - DR-3

@@ -55,7 +55,7 @@ Partition at LANES 8
      - 5,700
      - pending
    * - ``corr_lane`` x 8
-     - one complex multiply-accumulate each, 22-bit accumulators, reference index
+     - one complex multiply-accumulate each, four 22-bit accumulators for both polarities, reference index
      - 32
      - 650
      - 12,200
@@ -67,7 +67,8 @@ Partition at LANES 8
      - 1,800
      - pending
    * - ``freq_est``
-     - second-pass accumulators, magnitude compare, sequential CORDIC, alias choice, carrier phase
+     - second-pass accumulators, magnitude compare, sequential CORDIC, alias choice, carrier phase, residual
+       frequency
      - 0
      - 400
      - 1,300

@@ -93,7 +93,8 @@ Register ring
 -------------
 
 The ring is one segment of the chip's register ring. It adds 6 ring cycles from ``ring_in`` to ``ring_out`` and holds
-nodes 0 to 4, with node 7 as the broadcast write. Frames for nodes 5 and 6 pass through unchanged. Frames are 6
+nodes 0 to 4, with node 7 as the broadcast write to the four partitions (the top node ignores it). Frames for
+nodes 5 and 6 pass through unchanged. Frames are 6
 bytes, and the register map is in the interface specification.
 
 Scan

@@ -265,7 +265,10 @@ the top. It counts as free again at most 8 cycles after that word appears at its
 8 windows are in flight, the candidate queue never holds more than 8 descriptors.
 
 The first beat goes to the first free partition found from (last + 1) mod 4 upwards, where last is the partition
-that took the previous window (``u_part3`` before the first window after ``rst_n``).
+that took the previous window (``u_part3`` before the first window after ``rst_n``). The choice is registered one
+cycle ahead, from the free partitions and the ``PART_ENABLE`` copy of the cycle before. A ``PART_ENABLE`` bit that
+clears in the cycle a first beat is accepted can therefore still send that one window to the partition being
+disabled.
 
 Back-to-back windows need no idle cycle while a partition is free. In the cycle after a window's last beat,
 ``s_axis_tready`` is 1 when another partition was free at the end of the last beat's cycle and the other
@@ -281,9 +284,13 @@ Framing errors
   partition.
 
 A framing-error window produces nothing on ``m_axis`` and its descriptor is dropped. It counts in ``WINDOWS`` and
-``FRAME_ERRORS``, not in ``NOSYNC``. The partition that received an early-TLAST window aborts it and returns a
-no-sync result. A late-TLAST window reaches its partition as a whole window and is processed, and the top drops its
-result. Later bursts keep their order.
+``FRAME_ERRORS``, not in ``NOSYNC``. The top marks the error in the window's entry of the in-flight record FIFO,
+which carries an error flag beside the partition, done flag, sync flag and word count.
+
+The partition that received an error window may still return a result. The top takes that result from the
+partition as usual, so the partition becomes free, and discards it. After an early TLAST the partition aborts the
+window and returns a no-sync result. A late-TLAST window reaches its partition as a whole window and is processed
+normally. Later bursts keep their order.
 
 Stream output
 -------------
@@ -326,7 +333,9 @@ Each partition sends one result per window:
 
 ``soft_valid`` marks a word, and the top takes every word marked. The top drives ``soft_ready`` separately to each
 partition. It is 1 only to the partition holding the oldest window whose result has not been taken, and only while
-the soft FIFO has room for at least 4 more words. The partition may drive ``soft_valid`` = 1 in cycle t only if its
+the soft FIFO holds fewer than 240 of its 256 words. The top therefore lowers ``soft_ready`` once 16 or fewer words
+are free, which leaves room for the words already sent on an earlier ``soft_ready``. It is also 0 for one cycle when a
+result's ``soft_last`` word has been taken. The partition may drive ``soft_valid`` = 1 in cycle t only if its
 ``soft_ready`` was 1 in cycle t-2, so it sends at most 2 words after ``soft_ready`` falls.
 
 ``idle`` falls within 2 cycles of the window's first loaded beat and rises after the ``soft_last`` word has been
@@ -363,7 +372,8 @@ The ring is 8 bits wide with a frame flag, on ``ring_clk``. Its nodes are, in ri
      - none
      - none
 
-A partition's node number is ``part_id + 1``. Node 7 addresses every node with a write. Nodes 5 and 6 do not exist.
+A partition's node number is ``part_id + 1``. Node 7 addresses the four partitions with a write, and the top node
+ignores it. Nodes 5 and 6 do not exist.
 
 Each stage adds exactly one ring cycle. A byte presented at ``ring_in`` in ring cycle c is at ``ring_out`` in ring
 cycle c + 6. Bytes with ``ring_in_frame`` = 0 pass unchanged, data included.
@@ -389,9 +399,9 @@ A frame is 6 bytes with the frame flag 1 on each:
 Every node counts the frame bytes 0 to 5. The count wraps after byte 5 and restarts at 0 in every ring cycle with the
 frame flag 0. Frames may therefore follow back to back, 12 consecutive flagged bytes being two frames.
 
-- Write. When the node matches or is 7, the register at the address takes the 32-bit data after byte 5 has
-  passed, if it is a writable setting of that node. Writes to read-only or unknown addresses are ignored. The frame
-  passes on unchanged.
+- Write. When the node matches, or at a partition when it is 7, the register at the address takes the 32-bit data
+  after byte 5 has passed, if it is a writable setting of that node. Writes to read-only or unknown addresses are
+  ignored. The frame passes on unchanged.
 - Read. When the node matches, data bytes 2 to 5 are replaced as they pass by the register's value as held in the
   ring domain when byte 1 passed. Unknown addresses read 0. A read to node 7, 5 or 6 passes unchanged and does
   nothing.
@@ -399,8 +409,8 @@ frame flag 0. Frames may therefore follow back to back, 12 consecutive flagged b
   its data bytes.
 - Addresses that are not listed below, unaligned ones included, are unknown.
 
-Because a broadcast write goes to every node, it writes the register at its address in the top as well as in the
-partitions. A broadcast to 0x04 therefore sets the top's ``PART_ENABLE`` and every partition's ``BURST_BITS``.
+A broadcast write reaches the partitions only, because the top's registers are a different map. A broadcast to
+0x04 therefore sets every partition's ``BURST_BITS`` and cannot clear the top's ``PART_ENABLE``.
 
 The ring keeps frame order. A read that follows a write to the same register returns the written value, because
 the read's byte 1 reaches each node after the write's byte 5.
@@ -483,7 +493,7 @@ Partition, nodes 1 to 4:
    * - 0x08
      - ``SYNC_THRESHOLD``
      - RW
-     - 0x00040000
+     - 0x00010000
      - [28:0] least peak squared magnitude for sync
    * - 0x0C
      - ``STATUS``
@@ -511,9 +521,12 @@ The counters and status follow these rules:
 - ``WINDOWS`` (top) counts when a window's first beat is accepted, and ``FRAME_ERRORS`` when the beat that makes the
   error is accepted. ``BURSTS`` counts at the TLAST transfer and ``NOSYNC`` when a no-sync record leaves the record
   FIFO. With no window in flight, ``WINDOWS`` = ``BURSTS`` + ``NOSYNC`` + ``FRAME_ERRORS`` modulo 2^32.
+- A record becomes a burst only when the last word of its result has ``soft_sync`` = 1 and at least one word went
+  into the soft FIFO. Otherwise it leaves as a no-sync record, so ``NOSYNC`` also counts a window whose partition
+  reported sync but sent no words.
 - A partition updates its status when it sends a window's result. Every window with a search sets ``STATUS[1]``,
-  ``STATUS[15:8]`` and ``LAST_PEAK``. ``STATUS[2]`` and ``LAST_FREQ`` change only for a window with sync. An aborted
-  window clears ``STATUS[1]`` and leaves the rest.
+  ``STATUS[15:8]`` and ``LAST_PEAK``. ``STATUS[2]`` and ``LAST_FREQ`` take the window's polarity and w when it had
+  sync and read 0 after a window without sync. An aborted window clears ``STATUS[1]`` and leaves the rest.
 - A read of a status register or counter returns a whole value, copied from ``clk`` at most 16 ring cycles before
   the read's byte 1 passed the node.
 
@@ -641,7 +654,7 @@ Competing requests
    * - Two writes to one register in back-to-back frames
      - The second value stands.
    * - A broadcast write and a read of the same register
-     - Frame order decides. A read after the write returns the new value at every node, and a read before it
+     - Frame order decides. A read after the write returns the new value at every partition, and a read before it
        returns the old one.
    * - A status read while ``clk`` updates the value
      - The read returns one whole copy, old or new, never a mix.
@@ -651,6 +664,9 @@ Competing requests
      - It completes the window and its result leaves in order. It gets no new window.
    * - Every partition disabled
      - No first beat is accepted until a bit is set again. Windows in flight complete.
+   * - A ``PART_ENABLE`` bit clearing in the ``clk`` copy in the cycle a first beat is accepted
+     - That window can still go to the partition being disabled, because the choice was registered in the cycle
+       before. No later window goes there.
    * - Two windows' results ready at once
      - The collector takes them in window order. A later window's partition holds its result with
        ``soft_ready`` at 0 until the older result has been taken.

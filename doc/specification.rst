@@ -91,8 +91,8 @@ sample buffer, so it overlaps the load. All other phases run one after another.
      - ``sync_search``, ``corr_lane`` x LANES
      - Differential products with a 4-sample lag, 256 timing hypotheses in quarter-symbol steps over the first 64
        symbols, each correlated with the 32 known differential symbols of training sequence and start flag.
-       One complex multiply-accumulate per lane per cycle, 8,192 in all. Peak of the squared magnitude against
-       a threshold.
+       One complex multiply-accumulate per lane per cycle, 8,192 in all. Each lane keeps the sums for both
+       polarities from the same products. Peak of the larger squared magnitude against a threshold.
      - 1,152, starting when symbol 96 is written
    * - frequency
      - ``freq_est``
@@ -121,7 +121,12 @@ sample buffer, so it overlaps the load. All other phases run one after another.
      - burst_bits / 4
 
 The partition accepts its next window when readout ends. The detector starts from the carrier phase measured on
-the known preamble symbols after de-rotation.
+the known preamble symbols after de-rotation, and its phase loop starts with the residual frequency measured
+between the early and late halves of the preamble.
+
+The lanes' search reference takes only the values 64 and +-64j. An inverted NRZI start level keeps the 14 real
+entries of the known pattern and negates the 18 imaginary ones, so a search against the nominal pattern alone
+loses such a burst. Every lane therefore correlates against both polarities.
 
 Search and matched filter never run at once, so one bank of four complex multipliers beside the sample buffer
 serves both the differential products and the de-rotation. Detection keeps its own rotation beside the ACS,
@@ -240,7 +245,7 @@ Top units
      - 256x48 candidate queue (1P SRAM) with a descriptor holding register, so that a push never waits for the
        port. A descriptor is pushed when its window starts and popped when its burst or its no-sync result
        leaves. Beside it is the 8-entry in-flight record FIFO in flops, one record a window with its partition,
-       a done flag, its sync flag and its burst length in words.
+       a framing-error flag, a done flag, its sync flag and its burst length in words.
    * - ``dispatch``
      - Picks the next free, enabled partition in round robin, tags beats with ``smp_dest`` and drives the launch
        register of the sample chain.
@@ -299,7 +304,8 @@ are instantiated directly in ``demod_part`` and ``neiva_demod``. DLY pins are ti
 
 The read paths leave little margin at the slow corner. We take the largest clock-to-DOUT delay in the kit's slow
 Liberty, derate it by 5%, and subtract the setup of a scan flop (sg13g2_sdfrbpq_1, about 0.35 ns at 0.1 ns slews)
-and the 0.25 ns setup uncertainty from the 8.695 ns period.
+and the 0.25 ns setup uncertainty from the 8.695 ns period. For the 2P 512x32 this gives
+8.695 - 6.86 x 1.05 - 0.35 - 0.25 = 0.89 ns, so about 0.9 ns remain.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +569,8 @@ at most 12 runs taking under 40 s together.
        ``FIGURE window_interval_cycles N`` (cycles per window over the run, rounded up, so that 115 MHz divided by
        it reaches 112,000 bursts/s). Gives the activity for power.
    * - ``+test=doppler``
-     - Doppler at 0, +-4.4 and +-4.5 kHz with both NRZI start levels at the lowest SNR of the test set (6 dB).
+     - Doppler at 0, +-4.4 and +-4.5 kHz with both NRZI start levels at the lowest specified SNR, Es/N0 = 15 dB
+       (see the receiver performance in the algorithm notes).
    * - ``+test=span``
      - Timing at both ends of the search span, a preamble at the first sample on the first window after reset and
        after a window with a strong tail.
