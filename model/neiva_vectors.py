@@ -30,7 +30,7 @@ def workload_bursts(generator):
 
 def doppler_bursts(generator):
     bursts = []
-    for frequency in (4400.0, -4400.0, 4500.0, -4500.0):
+    for frequency in (0.0, 4400.0, -4400.0, 4500.0, -4500.0):
         for polarity in (1, -1):
             burst = random_burst(generator, LOWEST_SNR_DB, 0.0, polarity=polarity)
             burst.frequency = frequency
