@@ -31,7 +31,7 @@ module part_ring_node (
 
   localparam logic [8:0]  BURST_BITS_DEFAULT = 9'd256;
   localparam logic [8:0]  BURST_BITS_MAX = 9'd416;
-  localparam logic [28:0] SYNC_THRESHOLD_DEFAULT = 29'h0004_0000;
+  localparam logic [28:0] SYNC_THRESHOLD_DEFAULT = 29'h0001_0000;
   localparam int          STATUS_WIDTH = 89;
 
   logic [8:0]  burst_bits_q;
