@@ -71,10 +71,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=doppler",
+      "+test=span",
+      "+test=nosync",
+      "+test=backpressure +seed=2",
+      "+test=settings +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_ring +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=saturate",
+      "+test=mixed +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

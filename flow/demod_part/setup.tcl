@@ -1,0 +1,28 @@
+set macros {
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+}
+set extra_lefs {}
+set extra_libs {}
+
+set sdc_file constraints/demod_part/func.sdc
+
+# FLOORPLAN
+set target_utilization 0.52
+set macro_halo 12.0                     ;# keep-out around every SRAM, um
+set edge_gap 6.0                        ;# SRAM to outline, um
+set strip_gap 24.0                      ;# between SRAMs of one strip, um
+set min_width 1500.0                    ;# outline width of the plan's first figure, um
+
+# PLACEMENT
+set place_density 0.62
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# SCAN
+set scan_chain_count 8
+set scan_ring_chain 7
+set scan_partitions {}
