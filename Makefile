@@ -125,3 +125,4 @@ check-floorplan-fails: $(BUILD_DIR)/demod_part/5_place.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/demod_part $(BUILD_DIR)/neiva_demod
+include ci.mk

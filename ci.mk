@@ -1,0 +1,21 @@
+# Checks run on every landing: model self-test, bench, flow to placement of the partition, early constraint runs.
+SIGNOFF_JOBS ?= 4
+CI_OUT := $(BUILD_DIR)/signoff
+
+.PHONY: ci ci-bench ci-early vectors model-check
+
+vectors:
+	$(MAKE) -f model/model.mk vectors
+
+model-check:
+	$(MAKE) -f model/model.mk model-check
+
+ci-bench:
+	signoff run signoff/demod_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/demod_part.ci
+	signoff run signoff/neiva_demod.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/neiva_demod.ci
+
+ci-early: $(BUILD_DIR)/demod_part/5_place.odb $(BUILD_DIR)/neiva_demod/1_synth.odb
+	signoff run signoff/demod_part.toml --early $(BUILD_DIR)/demod_part/5_place.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/demod_part.early
+	signoff run signoff/neiva_demod.toml --early $(BUILD_DIR)/neiva_demod/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/neiva_demod.early
+
+ci: model-check ci-bench ci-flow ci-early
