@@ -20,7 +20,9 @@ Method
   so flop-heavy units lie above that average and adder-heavy units below it.
 - LANES scaling. Only ``corr_lane`` and the result capture of ``sync_search`` scale with LANES.
 
-Every figure here is an estimate. The column "first synthesis" is filled in from the first synthesis report.
+Every figure here is an estimate. The column "first synthesis" gives cells and flops per unit from the first
+synthesis with the hierarchy kept (run record runs/r01_first_synthesis.rst). Kept hierarchy stops optimisation across
+unit boundaries, so the flat synthesis of the same RTL is smaller: 54,056 cells at LANES 8.
 
 Partition at LANES 8
 --------------------
@@ -40,100 +42,100 @@ Partition at LANES 8
      - 0
      - 36
      - 80
-     - pending
+     - 36 / 36
    * - ``smp_buffer``
      - ``u_smp_a``, ``u_smp_b`` wrappers, write and read addressing, port B DOUT registers
      - 0
      - 90
      - 300
-     - pending
+     - 211 / 133
    * - multiplier bank
      - four complex multipliers shared by the differential products and ``derotate``, previous-symbol
        registers, saturation
      - 16
      - 260
      - 5,700
-     - pending
+     - 7,504 / 453
    * - ``corr_lane`` x 8
      - one complex multiply-accumulate each, four 22-bit accumulators for both polarities, reference index
      - 32
      - 650
      - 12,200
-     - pending
+     - 24,022 / 2,552
    * - ``sync_search``
      - pass sequencer, reference tables, peak search with two 14-bit squarers, result capture
      - 0
      - 170
      - 1,800
-     - pending
+     - 4,781 / 1,087
    * - ``freq_est``
      - second-pass accumulators, magnitude compare, sequential CORDIC, alias choice, carrier phase, residual
        frequency
      - 0
      - 400
      - 1,300
-     - pending
+     - 3,384 / 413
    * - ``nco``
      - phase accumulator, four phases a cycle, eight quarter-wave look-ups
      - 0
      - 130
      - 1,100
-     - pending
+     - 1,141 / 139
    * - ``matched_filter``
      - 32 constant multipliers, adder trees for four patterns, saturation, branch-metric write
      - 0
      - 260
      - 2,800
-     - pending
+     - 5,991 / 1,017
    * - ``viterbi_acs``
      - 8-state ACS with 14-bit path metrics, branch-metric selection, best state, reliability, survivor write,
        ``u_bm`` DOUT register
      - 0
      - 220
      - 1,600
-     - pending
+     - 3,720 / 359
    * - ``phase_loop``
      - rotation of the four stored correlations, phase error, loop filter, own accumulator and table
      - 16
      - 200
      - 5,600
-     - pending
+     - 5,398 / 215
    * - ``traceback``
      - survivor read and DOUT register, state, soft bits, masked write
      - 0
      - 90
      - 350
-     - pending
+     - 515 / 117
    * - ``soft_readout``
      - read address, skid buffer, soft port registers
      - 0
      - 120
      - 280
-     - pending
+     - 773 / 237
    * - sequencer
      - phases, window settings capture, clock-gate enables, status, window counter
      - 0
      - 110
      - 500
-     - pending
+     - 562 / 194
    * - ``ring_node``
      - frame decode, settings with holding and ``clk`` copies, status copies, handshakes
      - 0
      - 460
      - 1,200
-     - pending
+     - 1,177 / 421
    * - wrappers
      - ``reset_sync`` x 2, ``sync_2ff``, ``clock_gate`` x 5
      - 0
      - 16
      - 40
-     - pending
+     - 232 / 5
    * - total
      -
      - 64
      - 3,212
      - 34,850
-     - pending
+     - 59,447 / 7,378
 
 The rotation in ``phase_loop`` turns all four pattern correlations each symbol, because the branches of the
 8 states use both components of every pattern. It therefore takes four complex multipliers (16 general 8x8).

@@ -293,7 +293,8 @@ module window_seq
 
   // CLOCK GATE ENABLES
   // Each enable stays on for a few cycles after its phase, so the unit clears
-  // its own pipeline before the clock stops.
+  // its own pipeline before the clock stops. A reset starts the same hold, so
+  // a unit stopped in mid-phase is clocked through the reset and cleared.
   logic [3:0] lane_hold_q;
   logic [3:0] mf_hold_q;
   logic [3:0] det_hold_q;
@@ -305,11 +306,11 @@ module window_seq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_hold_q <= 4'd0;
-      mf_hold_q <= 4'd0;
-      det_hold_q <= 4'd0;
-      tb_hold_q <= 4'd0;
-      ro_hold_q <= 4'd0;
+      lane_hold_q <= 4'd15;
+      mf_hold_q <= 4'd15;
+      det_hold_q <= 4'd15;
+      tb_hold_q <= 4'd15;
+      ro_hold_q <= 4'd15;
     end else begin
       lane_hold_q <= next_hold(lane_active, lane_hold_q);
       mf_hold_q <= next_hold(phase_mf, mf_hold_q);
