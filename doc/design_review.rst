@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work. Each finding was shown with a failing case,
 and the plan was fixed. A second reading of the plan gave five more cases (R2-1 to R2-5). Bench runs are named by
-their ``+test`` argument.
+their ``+test`` argument. The status column gives the state at the last bench run of both levels
+(``signoff run --only lock,design,bench``, 15 of 15 items passed).
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +23,8 @@ their ``+test`` argument.
      - high
      - An 8-entry record FIFO holds partition, sync flag and word count for each window in flight. ``axis_out``
        frames from it, and a partition takes ``burst_bits`` at window start.
-     - ``+test=settings``, ``+test=nosync_framing``, ``+test=backpressure``
-     - open
+     - ``+test=settings``, ``+test=nosync``, ``+test=backpressure``
+     - passes in the bench
    * - DR-2
      - At +4.5 kHz a symbol turns 168.75 degrees, and at 6 dB SNR about 2% of band-edge bursts read near -4.8 kHz.
        An inverted NRZI start level gives a 4.8 kHz error at any Doppler.
@@ -32,7 +33,7 @@ their ``+test`` argument.
        (unambiguous to +-9.6 kHz). The search itself must also cover both polarities, because against the
        nominal pattern alone an inverted burst reached only about 1/64 of its peak magnitude.
      - ``+test=doppler``
-     - open
+     - passes in the bench
    * - DR-3
      - Windows k and k + 4 start at least 4,096 cycles apart whatever the partitions do, so the first throughput
        figure had no margin and one idle input cycle a window failed it.
@@ -40,35 +41,35 @@ their ``+test`` argument.
      - ``window_cycles`` is measured from a window's first accepted beat to its burst's TLAST, and
        ``window_interval_cycles`` gives the block rate. ``axis_in`` accepts back-to-back windows.
      - ``+test=workload``, RTL assertion on idle input cycles
-     - open
+     - passes: ``window_cycles`` 3,857, ``window_interval_cycles`` 1,024
    * - DR-4
      - Hypotheses 0 to 3 read samples -4 to -1, which the 9-bit address wrapped to word 511 of the previous window
        (or X after reset).
      - medium
      - Samples before the window read as zero, in the model and the RTL.
      - ``+test=span``, four-state run
-     - open
+     - ``+test=span`` passes; the four-state run does not exist yet
    * - DR-5
      - After a core reset alone the ``clk`` copies were at their defaults while the ring kept the written values,
        and windows went to a disabled partition. A reset on the capture edge could load a mix of old and new bits.
      - high
      - Holding registers are cleared only by their own domain's reset, every node reloads its settings after
        either reset, and TREADY stays low until the reload is acknowledged.
-     - ``+test=resets``
-     - open
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``
+     - passes in the bench
    * - DR-6
      - A confident 0 with reliability 200 was sent as +200 and read as -56.
      - medium
      - The soft-bit magnitude saturates at 127 and -128 is never sent.
      - ``+test=saturate``
-     - open
+     - passes in the bench
    * - DR-7
      - With every partition busy, the registered TREADY still took the beat after TLAST, and it waited over 1,000
        cycles in the top.
      - medium
      - TREADY is computed one cycle ahead, so a first beat is taken only when it can go to a partition at once.
      - ``+test=backpressure``, RTL assertions on the chain
-     - open
+     - passes in the bench
    * - DR-8
      - With 0.15 ns tap spread and 0.25 ns of half skew in each level, only 0.15 ns was left for the difference of
        the levels' mean latencies, which nothing set or measured.
@@ -76,7 +77,7 @@ their ``+test`` argument.
      - The top's tree is built to the partition's clock-pin-to-register latency, the 0.8 ns is shared as 0.15 +
        0.15 + 0.5, and hold between the levels includes the latency difference.
      - flat timing script
-     - open
+     - not built yet (no clock tree)
    * - DR-9
      - About 72 general 8x8 multipliers and 2,500 scan flops could put the partition at 25,000 to 30,000 cells and
        1.78 mm2.
@@ -84,13 +85,13 @@ their ``+test`` argument.
      - One multiplier bank serves the differential products and the de-rotation, the specification carries a
        per-unit estimate, and LANES is set from the first synthesis.
      - first synthesis
-     - open
+     - measured: 54,056 cells at LANES 8, LANES set to 5 (46,532 cells), see runs/r01_first_synthesis.rst
    * - DR-10
      - The 2P 512x32 takes up to 6.86 ns from clock to DOUT at the slow corner, and input hold is about 1 ns there.
      - medium
      - Every DOUT goes straight into a register at the pin edge, and hold is repaired at both corners.
      - placement
-     - open
+     - open until placed timing of the SRAM read paths is recorded
    * - R2-1
      - The stream output budget of 4.3 ns leaves 4.40 ns from the ``clk`` pin, which an insertion delay near the
        5.1 ns limit uses up before any data path.
@@ -99,29 +100,29 @@ their ``+test`` argument.
        notes ask for matched neighbour clocks. The project targets 3.3 ns insertion at the slow corner. The flat
        timing script also reports the stream ports from the ``clk`` pin.
      - flat timing script, once the clock tree is built
-     - open
+     - not built yet (no clock tree)
    * - R2-2
      - With the output stalled and short bursts or no-sync windows, more than 8 windows could be in flight while
        the queue still had room, and the record FIFO overflowed.
      - high
      - A free record entry is a condition for accepting a window's first beat.
      - ``+test=backpressure`` (long stall with no-sync windows and with ``burst_bits`` = 64)
-     - open
+     - passes in the bench
    * - R2-3
      - Soft bits followed the NRZI levels, so the decoder received line levels in place of data.
      - high
      - Soft bits are NRZI-decoded, with the flag's last symbol as the first reference and the smaller of the two
        symbols' reliabilities as magnitude, in the model and the RTL.
      - ``+test=saturate``, ``+test=workload``
-     - open
+     - passes in the bench
    * - R2-4
      - The top could not tell when a partition's settings had been reloaded after a reset, so it could send a
        window to a partition still on its defaults.
      - medium
      - Each partition has a registered ``settings_valid`` port, and TREADY stays low for a first beat until the
        top and all four partitions are valid.
-     - ``+test=resets``, ``+test=settings``
-     - open
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``, ``+test=settings``
+     - passes in the bench
    * - R2-5
      - Equal mean latencies in the two levels still allow one register early in one level and another late in the
        other, beyond 0.8 ns.
@@ -129,4 +130,4 @@ their ``+test`` argument.
      - Every register of both levels lies within one 0.65 ns window of latency from its tap at each corner,
        leaving 0.15 ns for the tap spread.
      - flat timing script, once the clock tree is built
-     - open
+     - not built yet (no clock tree)
