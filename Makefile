@@ -6,6 +6,10 @@ OPENROAD ?= openroad -exit -no_init -threads 4
 YOSYS ?= yosys
 export FLOW_HOME PDK_ROOT BUILD_DIR
 
+# CI places without timing-driven placement or setup repair, which keeps its run near ten minutes.
+PLACE_EFFORT ?= $(if $(filter ci ci-flow,$(MAKECMDGOALS)),ci,full)
+export PLACE_EFFORT
+
 DESIGN_demod_part ?= designs/demod_part.json
 DESIGN_neiva_demod ?= design.json
 
@@ -20,7 +24,7 @@ rtl_files = $(if $(wildcard $(DESIGN_$(1))),$(shell python3 -c 'import json,sys;
 FLOW_LIB := flow/lib/common.tcl
 CI_CHECK := flow/lib/ci_check.tcl
 
-.PHONY: all place synth ci-flow check-floorplan check-floorplan-fails views clean-flow FORCE
+.PHONY: all place synth timing images ci-flow check-floorplan check-floorplan-fails views clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -32,14 +36,20 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# SYNTHESIS SETTINGS
+# ABC times every input from zero, and it folds an enable multiplexer into the logic ahead of it. Behind the top's
+# stream ports the enables of its counters and queues arrive 4 ns late, and folded into a 32-bit carry chain they
+# missed the period by 4 ns, so the top keeps each enable multiplexer as a cell in front of its flop.
+ENABLE_MUXES_neiva_demod := 1
+
 # STAGES
 # $(call stages,LEVEL,MACROS,BLACK_BOXES,EXTRA_LINK_INPUTS)
 define stages
-$(BUILD_DIR)/$(1)/1_synth.stamp: private STAMP_TEXT = $(call rtl_files,$(1)) $(2) $(3)
-$(BUILD_DIR)/$(1)/1_synth.stamp: $(call rtl_files,$(1)) flow/lib/synth.tcl flow/lib/link.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(4) FORCE
+$(BUILD_DIR)/$(1)/1_synth.stamp: private STAMP_TEXT = $(call rtl_files,$(1)) $(2) $(3) $(ENABLE_MUXES_$(1))
+$(BUILD_DIR)/$(1)/1_synth.stamp: $(call rtl_files,$(1)) flow/lib/synth.tcl flow/lib/enable_mux.v flow/lib/link.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(4) FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/1_synth.odb: $(BUILD_DIR)/$(1)/1_synth.stamp
-	BLOCK=$(1) MACROS="$(2)" BLACK_BOXES="$(3)" RTL_FILES="$(call rtl_files,$(1))" ABC_PERIOD_PS=8695 \
+	BLOCK=$(1) MACROS="$(2)" BLACK_BOXES="$(3)" RTL_FILES="$(call rtl_files,$(1))" ABC_PERIOD_PS=8695 ENABLE_MUXES=$(ENABLE_MUXES_$(1)) \
 	  $(YOSYS) -c flow/lib/synth.tcl -q -l $(BUILD_DIR)/$(1)/1_synth.log
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/link.tcl > $(BUILD_DIR)/$(1)/1_link.log 2>&1
 
@@ -60,18 +70,34 @@ $(BUILD_DIR)/$(1)/4_pdn.stamp: $(BUILD_DIR)/$(1)/3_floorplan.odb flow/lib/pdn.tc
 $(BUILD_DIR)/$(1)/4_pdn.odb: $(BUILD_DIR)/$(1)/4_pdn.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/pdn.tcl > $(BUILD_DIR)/$(1)/4_pdn.log 2>&1
 
+$(BUILD_DIR)/$(1)/5_place.stamp: private STAMP_TEXT = $(PLACE_EFFORT)
 $(BUILD_DIR)/$(1)/5_place.stamp: $(BUILD_DIR)/$(1)/4_pdn.odb flow/lib/place.tcl flow/lib/scan_stitch.tcl $(FLOW_LIB) \
   flow/$(1)/setup.tcl constraints/$(1)/func.sdc FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/5_place.odb: $(BUILD_DIR)/$(1)/5_place.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/place.tcl > $(BUILD_DIR)/$(1)/5_place.log 2>&1
 
-.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1)
+# Placed timing, one corner a session.
+$(BUILD_DIR)/$(1)/5_place.%.timing.rpt: $(BUILD_DIR)/$(1)/5_place.odb flow/lib/report_timing.tcl
+	BLOCK=$(1) STAGE=5_place CORNER=$$* PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/report_timing.tcl \
+	  > $(BUILD_DIR)/$(1)/5_place.$$*.timing.log 2>&1
+	grep '^timing:' $$@
+
+# Layout picture of the placed level.
+$(BUILD_DIR)/$(1)/place.png: $(BUILD_DIR)/$(1)/5_place.odb flow/lib/layout_def.tcl scripts/layout_image.py
+	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/layout_def.tcl > $(BUILD_DIR)/$(1)/layout_def.log 2>&1
+	klayout -zz -r scripts/layout_image.py -rd def=$(BUILD_DIR)/$(1)/5_place.def \
+	  -rd lefs="$$$$(cat $(BUILD_DIR)/$(1)/5_place.lefs)" -rd png=$$@ -rd width=1000 > $(BUILD_DIR)/$(1)/layout_image.log 2>&1
+	rm -f $(BUILD_DIR)/$(1)/5_place.def
+
+.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) timing-$(1) image-$(1)
 synth-$(1): $(BUILD_DIR)/$(1)/1_synth.odb
 scan-$(1): $(BUILD_DIR)/$(1)/2_scan.odb
 floorplan-$(1): $(BUILD_DIR)/$(1)/3_floorplan.odb
 pdn-$(1): $(BUILD_DIR)/$(1)/4_pdn.odb
 place-$(1): $(BUILD_DIR)/$(1)/5_place.odb
+timing-$(1): $(BUILD_DIR)/$(1)/5_place.slow.timing.rpt $(BUILD_DIR)/$(1)/5_place.fast.timing.rpt
+image-$(1): $(BUILD_DIR)/$(1)/place.png
 endef
 
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/demod_part.lef $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/demod_part_$(corner).lib)
@@ -82,6 +108,8 @@ $(eval $(call stages,neiva_demod,$(TOP_MACROS) $(PARTITION_MACROS),demod_part,$(
 
 synth: synth-demod_part synth-neiva_demod
 place: place-demod_part place-neiva_demod
+timing: timing-demod_part timing-neiva_demod
+images: image-demod_part image-neiva_demod
 
 # PARTITION VIEWS
 # The top is placed against an abstract of the placed partition for now. Each Liberty view is written in a

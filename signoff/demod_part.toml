@@ -35,3 +35,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and chains are stitched after global placement"
+
+# PORT BUDGETS
+# Every signal port is registered at the boundary, so the register and its wire to the pin need little of the
+# period, and 5.5 ns of it is left to the top's wiring and the neighbour. The ring and shift ports run on 40 ns
+# clocks and take half of it outside.
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0

@@ -44,8 +44,10 @@ set_input_delay {*}$core_reference -max 10.0 $core_scan_inputs
 set_input_delay {*}$core_reference -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_reference -max 10.0 $core_scan_outputs
 set_output_delay {*}$core_reference -min 0.0 $core_scan_outputs
-# With scan_en low every flop takes D, so scan_in reaches no flop that captures it, and the tester reads scan_out
-# only in shift. Their budget of 10 ns is for the 40 ns shift clock and would need more than one core period here.
+# The scan budget of 10 ns is set for the 40 ns shift clock and exceeds the core period. With scan_en held low the
+# flops capture D, but the kit's scan flop keeps its SCD setup check whatever SCE is, so the case analysis above
+# leaves scan_in timed to the first flop of each chain. The last flop of a chain drives scan_out with functional
+# data, which the tester reads only in shift. Setup is not checked on either in this mode, and hold stays.
 set_false_path -setup -from $core_scan_inputs
 set_false_path -setup -to $core_scan_outputs
 

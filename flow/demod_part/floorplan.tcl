@@ -8,15 +8,27 @@ proc width_of {inst} { return [expr {[[$inst getMaster] getWidth] / double([[ord
 proc height_of {inst} { return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
 # OUTLINE
-# The sample strip along the south edge is the widest row of macros and sets the least width.
-set sample_strip [expr {$edge_gap + [width_of $samples_a] + $strip_gap + [width_of $samples_b] + $edge_gap}]
-set width [snap [expr {max($min_width, $sample_strip)}] $site_width]
+# The outline holds the cells and SRAMs at the target utilization, and its aspect makes the die of four copies
+# 1.25:1. With the die (channels + 2 W) wide and (2 H + spine) high, H = k W + c; the core, one margin in on each
+# side, then solves k W^2 + (c - my - k mx) W - mx (c - my) - area = 0 with mx and my the two margins together.
 # The rows stop four sites and one row short of the outline, so the rails and straps stay inside it.
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height
 lassign [netlist_area] cell_area macro_area
-set core_height [expr {($cell_area + $macro_area) / $target_utilization / ($width - 2 * $core_margin_x)}]
-set height [snap [expr {$core_height + 2 * $core_margin_y}] $row_height]
+set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
+set slope [expr {1.0 / $die_aspect}]
+set offset [expr {$die_channels / (2.0 * $die_aspect) - $die_spine / 2.0}]
+set margins_x [expr {2 * $core_margin_x}]
+set margins_y [expr {2 * $core_margin_y}]
+set linear [expr {$offset - $margins_y - $slope * $margins_x}]
+set constant [expr {-$margins_x * ($offset - $margins_y) - $core_needed}]
+set width [expr {(-$linear + sqrt($linear * $linear - 4.0 * $slope * $constant)) / (2.0 * $slope)}]
+
+# The sample strip along the south edge is the widest row of macros and sets the least width.
+set sample_strip [expr {$edge_gap + [width_of $samples_a] + $strip_gap + [width_of $samples_b] + $edge_gap}]
+set width [snap [expr {max($width, $sample_strip)}] $site_width]
+set core_height [expr {$core_needed / ($width - $margins_x)}]
+set height [snap [expr {$core_height + $margins_y}] $row_height]
 initialize_floorplan -die_area [list 0 0 $width $height] -site CoreSite \
     -core_area [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
 make_routing_tracks

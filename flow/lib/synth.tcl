@@ -48,6 +48,9 @@ foreach cell $dont_use {
     lappend dont_use_args -dont_use $cell
 }
 dfflegalize -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 01 -cell {$_DFFE_PN0P_} 01 -cell {$_DFFE_PN1P_} 01
+if {[info exists ::env(ENABLE_MUXES)] && $::env(ENABLE_MUXES) eq "1"} {
+    techmap -map flow/lib/enable_mux.v
+}
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 abc -liberty $cell_lib -D $::env(ABC_PERIOD_PS) {*}$dont_use_args

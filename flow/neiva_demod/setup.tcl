@@ -21,7 +21,12 @@ set spine_height 290.0                  ;# top logic and SRAMs between the parti
 set macro_halo 4.0                      ;# partitions and SRAMs; leaves rows of 21.8 um in the central channel
 
 # PLACEMENT
-set place_density 0.62
+# The spine has about seven times the free area that the top's cells need. At a density of 0.62 the placer spread
+# them far enough that the stream-in decisions missed the period by 0.47 ns, at 0.7 to 0.9 they met it.
+set place_density 0.80
+set setup_margin 0.05                   ;# ns
+set setup_tns_percent 100               ;# share of failing endpoints that setup repair works on
+set repair_utilization 98               ;# percent of the core, partitions included, that setup repair may fill
 
 # ROUTING
 set min_routing_layer Metal2
