@@ -15,7 +15,7 @@ Outline and pins
    * - Item
      - Value
    * - Outline
-     - about 3,060 x 2,450 um (1.25:1), fixed after the first synthesis
+     - 3,829 x 3,066 um (1.249:1), from the first synthesis at ``LANES`` = 5
    * - West edge
      - ``s_axis_*``
    * - East edge

@@ -358,6 +358,15 @@ synthesis before the outline is fixed (see the estimates, which point higher).
   um2), which is 46%. The candidate queue sits west of the centre and the soft FIFO east of it, with their pins
   facing the spine's logic.
 
+The first synthesis replaced these figures (run record runs/r01_first_synthesis.rst). At ``LANES`` = 5 the partition
+has 46,582 cells, and after scan flop replacement they take 852,349 um2. With the SRAMs that is 1,349,061 um2, or
+2.59 mm2 at 52%. The partition is now wider than tall, so that four copies, the channels and the spine still give
+1.25:1. The flow solves the width from that ratio.
+
+- Partition core 1,885 x 1,387 um, 52.0% at the floorplan.
+- Die 3,829 x 3,066 um (1.249:1), with 29.76 um channels and a spine of about 290 um.
+- The top has 3,191 cells after synthesis, well below the planned 12,000, so the spine is mostly empty.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 20 20 40
@@ -386,7 +395,7 @@ synthesis before the outline is fixed (see the estimates, which point higher).
 In R0 the partition's north edge faces the spine. Its branch-metric and survivor SRAMs form a strip along that edge
 on the west side (784.5 + 236.8 = 1,021 um), next to the ACS and phase loop. Both sample SRAMs form a strip along the
 south edge (2 x 685.5 = 1,371 um), next to the search lanes and the matched filter. SRAM pin edges face the
-partition core. Between the strips 1,080 - 191.3 - 219.8 = 669 um of height remain for logic.
+partition core. Between the strips 1,387 - 191.3 - 219.8 = 976 um of height remain for logic.
 
 All signal and clock pins of the partition sit on the spine-facing edge in the gap of about 470 um east of the SRAM
 strip. The partition has 150 signal, clock and test pins. With the four orientations above, every partition's pins

@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (1.08 V, 125 C) with placement
+parasitics and ideal clocks, 5% derates and 0.25 ns setup uncertainty; hold is the worse of the slow and fast
+corners. Overflow and DRC are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - r01_first_synthesis
+     - demod_part
+     - synthesis, LANES 8 and 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 830,240 um2 of cells at LANES 8, 720,850 at LANES 5
+   * - r02_partition_place_lanes8
+     - demod_part
+     - placement, LANES 8, no repair
+     - -0.100
+     - -0.575
+     - not read
+     - n/a
+     - n/a
+     - core 1,496 x 1,901 um, 53.9% placed
+   * - r03_place_both_levels
+     - demod_part
+     - placement with setup repair, LANES 5
+     - +0.109
+     - 0
+     - -0.453
+     - n/a
+     - n/a
+     - core 1,885 x 1,387 um, 52.0% at floorplan, 54% placed
+   * - r03_place_both_levels
+     - neiva_demod
+     - placement with setup repair, on the partition's placed views
+     - +0.124
+     - 0
+     - -0.604
+     - n/a
+     - n/a
+     - die 3,829 x 3,066 um (1.249:1)

@@ -8,7 +8,7 @@ The top (`neiva_demod`) queues candidate descriptors, streams samples to the par
 chain, collects soft output in window order into a soft-output FIFO and closes an 8-bit register ring on its own
 clock. The block has 18 SRAMs: four in each partition and two in the top.
 
-![placed partition](runs/img/PARTITION_PNG)
+![placed partition](runs/img/demod_part_place.png)
 
 The specification is in [doc/](doc/index.rst): the plan with floorplan and clocking (specification.rst), the
 arithmetic (algorithm.rst), ports, registers and resets (interface.rst), size estimates, integration notes and the
@@ -16,14 +16,33 @@ design-review table.
 
 ## Status
 
-FIGURES_STATUS
+Both levels are synthesised at full size (`LANES` = 5), scan-replaced, floorplanned, gridded and placed, and
+the top-level bench passes all its runs on the RTL. All figures below come from commit 564d871 (run records in
+[runs/](runs/runs.rst)).
 
 The design is not signed off. The routed layouts, GDS and the full `signoff run` of either level do not exist
 yet; every check beyond the bench, the early constraint runs and placement is open.
 
 ## Targets and measured results
 
-FIGURES_TABLE
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| window time, first beat to burst TLAST | at most 4,096 cycles | 3,857 cycles | bench, `+test=workload` |
+| block rate, 115 MHz / `window_interval_cycles` | at least 112,000 bursts/s | 112,305 (1,024 cycles a window) | bench, `+test=workload` |
+| partition cells (estimate) | about 17,000; sign-off bar 51,000 | 46,582 synthesised at LANES 5 | runs/r01_first_synthesis.rst |
+| top cells (estimate) | about 12,000 | 3,191 synthesised | runs/r03_place_both_levels.rst |
+| placed setup WNS, slow corner, partition | no worse than -0.43 ns | +0.109 ns | runs/r03_place_both_levels.rst |
+| placed setup WNS, slow corner, top | no worse than -0.43 ns | +0.124 ns | runs/r03_place_both_levels.rst |
+| hold WNS, both corners | not negative | -0.453 ns (partition), -0.604 ns (top), not repaired yet | runs/r03_place_both_levels.rst |
+| die aspect ratio | about 1.25:1 | 3,829 x 3,066 um, 1.249:1 | floorplan check |
+| partition utilization at floorplan | 52% | 52.0% | floorplan check |
+| plain channels | at most 30 um | 29.76 um | floorplan check |
+| sample chain, port to `u_part3` | at most 6 cycles | 6 cycles | RTL assertions in every bench run |
+| decision to rotated branch metrics | at most 4 cycles | 4 cycles | RTL assertion |
+| mutants caught | 85% of 30, 70% of 20 in control | 80% / 76.7% of 30; control bar met | `signoff run --only mutants`, listed in signoff/pending |
+| clock tap spread, insertion, skew, hold buffers | 150 ps, 5.1 ns, 0.5 / 0.8 ns, 10% | not built | |
+| static IR drop | 1.5% a level | not built | |
+| DRC, LVS, antennas, sign-off timing | clean | not built | |
 
 ## Using the repository
 
