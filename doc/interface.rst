@@ -526,7 +526,8 @@ The counters and status follow these rules:
   reported sync but sent no words.
 - A partition updates its status when it sends a window's result. Every window with a search sets ``STATUS[1]``,
   ``STATUS[15:8]`` and ``LAST_PEAK``. ``STATUS[2]`` and ``LAST_FREQ`` take the window's polarity and w when it had
-  sync and read 0 after a window without sync. An aborted window clears ``STATUS[1]`` and leaves the rest.
+  sync and read 0 after a window without sync. An aborted window clears ``STATUS[1]``, ``STATUS[2]`` and ``LAST_FREQ``, and writes ``STATUS[15:8]`` and
+  ``LAST_PEAK`` from its own search, which read 0 when the search had not finished.
 - A read of a status register or counter returns a whole value, copied from ``clk`` at most 16 ring cycles before
   the read's byte 1 passed the node.
 

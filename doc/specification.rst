@@ -208,6 +208,12 @@ we assume 15 cycles of pipeline latency each.
      - 3,313
      - 2,973
 
+The RTL at ``LANES`` = 5 measures as follows in the partition bench runs and the top-level bench. The search ends
+1,996 cycles after the first loaded beat (1,800 cycles of passes), the frequency estimate takes 119 cycles because
+each CORDIC iteration takes two cycles, and the worst window in the partition takes 3,720 cycles at
+``burst_bits`` 256 and 3,758 at 416. The workload run of the bench gives ``FIGURE window_cycles 3857``, which adds
+the sample chain, the top's collection and the output stream.
+
 ``window_cycles`` runs from the first accepted beat at ``s_axis`` to the TLAST beat of its burst at ``m_axis``.
 We add 6 cycles of sample chain to ``u_part3``, 10 cycles of collector, soft FIFO and output registers, and the
 output time of the burst. A burst leaves only once all its words are in the soft FIFO, and it takes burst_bits / 2

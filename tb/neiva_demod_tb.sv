@@ -22,6 +22,7 @@ module neiva_demod_tb;
   localparam int READY_HOLD_CYCLES = 4;
   localparam int SETTLE_RING_CYCLES = 30;
   localparam int WAIT_RING_CYCLES = 40;
+  localparam int STATUS_PROBE_CYCLES = 1200;
 
   // TOP REGISTERS
   localparam logic [7:0] REG_ID = 8'h00;
@@ -389,6 +390,8 @@ module neiva_demod_tb;
     int tlast_beat;
     int beats;
     bit user_noise;
+    int pause_beat;
+    int pause_cycles;
   } send_t;
 
   send_t send_queue [$];
@@ -403,6 +406,8 @@ module neiva_demod_tb;
     command.tlast_beat = BEATS - 1;
     command.beats = BEATS;
     command.user_noise = user_noise;
+    command.pause_beat = -1;
+    command.pause_cycles = 0;
     return command;
   endfunction
 
@@ -414,6 +419,15 @@ module neiva_demod_tb;
     return command;
   endfunction
 
+  // The input pauses before one beat of the window, or before its first beat to leave the partitions time
+  function automatic send_t paused_early_window(int window, int tlast_beat, int pause_beat, int pause_cycles);
+    send_t command;
+    command = early_window(window, tlast_beat);
+    command.pause_beat = pause_beat;
+    command.pause_cycles = pause_cycles;
+    return command;
+  endfunction
+
   function automatic send_t late_window(int window, int extra_beats);
     send_t command;
     command = good_window(window);
@@ -422,11 +436,29 @@ module neiva_demod_tb;
     return command;
   endfunction
 
+  // The first window after rst_n goes to the first enabled partition from u_part0, which was reloaded from the
+  // ring side before s_axis_tready rose, so only that partition's length is allowed
+  bit core_first_window = 1'b0;
+
+  function automatic bit [127:0] first_window_lengths();
+    bit [127:0] lengths;
+    int part;
+    part = 0;
+    while (part < 3 && !model_enable[part]) part++;
+    lengths = '0;
+    lengths[model_bits[part] / 4] = 1'b1;
+    if ($realtime < settle_until) lengths |= settle_lengths;
+    return lengths;
+  endfunction
+
   function automatic void window_started(send_t command, logic [47:0] descriptor);
     burst_t entry;
     bit good;
     bit sync;
+    bit first;
     logic [31:0] peak;
+    first = core_first_window;
+    core_first_window = 1'b0;
     good = (command.beats == BEATS) && (command.tlast_beat == BEATS - 1);
     if (trace) $display("[%0t] cycle %0d: window %s started, %0d beats", $time, cycle, window_name[command.window],
                         command.beats);
@@ -457,7 +489,7 @@ module neiva_demod_tb;
     entry.window = command.window;
     entry.serial = send_sequence;
     entry.descriptor = descriptor;
-    entry.lengths = allowed_lengths();
+    entry.lengths = first ? first_window_lengths() : allowed_lengths();
     entry.start_cycle = cycle;
     burst_queue.push_back(entry);
   endfunction
@@ -467,6 +499,7 @@ module neiva_demod_tb;
   send_t drive_command;
   bit drive_active = 1'b0;
   int drive_beat = 0;
+  int drive_pause = 0;
   logic [47:0] drive_descriptor = '0;
 
   always @(posedge clk) begin
@@ -494,12 +527,16 @@ module neiva_demod_tb;
       drive_command = send_queue[0];
       drive_active = 1'b1;
       drive_beat = 0;
+      drive_pause = drive_command.pause_cycles;
       drive_descriptor = desc_mem[drive_command.window] ^ {16'(send_sequence), 32'h0};
     end
     driver_busy = drive_active;
     if (!drive_active) begin
       s_axis_tvalid <= 1'b0;
       s_axis_tlast <= 1'b0;
+    end else if ((accepted || !s_axis_tvalid) && drive_beat == drive_command.pause_beat && drive_pause > 0) begin
+      s_axis_tvalid <= 1'b0;
+      drive_pause--;
     end else if ((accepted || !s_axis_tvalid) && input_gap_percent > 0 && rand_range(0, 99) < input_gap_percent) begin
       s_axis_tvalid <= 1'b0;
     end else if (accepted || !s_axis_tvalid || !rst_n) begin
@@ -685,6 +722,7 @@ module neiva_demod_tb;
       rst_n <= 1'b1;
       core_reset_length = 0;
       core_release_cycle = cycle;
+      core_first_window = 1'b1;
       core_resets_done++;
     end
   end
@@ -1256,6 +1294,7 @@ module neiva_demod_tb;
     int base;
     int count;
     int part;
+    int started;
     int windows [0:3];
     logic [31:0] value;
     load_case("span", base, count);
@@ -1265,7 +1304,15 @@ module neiva_demod_tb;
     wait_ring_cycles(WAIT_RING_CYCLES);
     core_reset(RESET_CYCLES_MIN);
     for (int w = 0; w < count; w++) begin
+      started = count_windows;
       send(good_window(base + w));
+
+      // The registers keep the last result while the next window is searched
+      if (w > 0) begin
+        while (count_windows == started) @(posedge clk);
+        wait_cycles(STATUS_PROBE_CYCLES);
+        check_part_result(part, base + w - 1);
+      end
       drain();
       check_part_result(part, base + w);
       ring_read(part + 1, REG_PART_WINDOWS, value);
@@ -1280,12 +1327,28 @@ module neiva_demod_tb;
   endtask
 
   // NO-SYNC WINDOWS AND FRAMING ERRORS
+  // Aborts by beat fall in the load and the search. Paused ones are spaced 10 cycles apart across the end of the
+  // search, the frequency estimate and the wait for the load, 40 cycles apart at each partition, which is less
+  // than the 60 cycles of the frequency estimate. Every abort starts after the input has been idle long enough
+  // for the next partition in turn to be free, so the four aborts of a group reach four partitions.
+  localparam int ABORT_BEATS = 10;
+  localparam int ABORT_PAUSES = 42;
+  localparam int ABORT_IDLE_CYCLES = 1100;
+  localparam int ABORT_PAUSE_BEAT = 200;
+  localparam int ABORT_FIRST_CYCLE = 1900;
+  localparam int ABORT_STEP_CYCLES = 10;
+  int abort_beats [0:ABORT_BEATS-1] = '{1, 2, 96, 190, 192, 193, 194, 196, 400, 1021};
+
   task automatic run_nosync();
     int base;
     int count;
     int clean;
     int clean_count;
     int probe;
+    int abort;
+    int group;
+    int tlast_cycle;
+    logic [31:0] status;
     logic [31:0] peak;
     load_case("nosync", base, count);
     load_case("workload", clean, clean_count);
@@ -1329,6 +1392,38 @@ module neiva_demod_tb;
     send_range(clean + 9, 1);
     drain();
     check_counters("no-sync run");
+
+    // Early TLAST in each phase of the partition. Each group first gives every partition a window with sync,
+    // then one abort each, so every abort must clear a sync result.
+    input_gap_percent = 0;
+    abort = 0;
+    group = 0;
+    while (abort < ABORT_BEATS + ABORT_PAUSES) begin
+      send_wrapped(clean, clean_count, 4 * group, 4);
+      for (int p = 0; p < 4 && abort < ABORT_BEATS + ABORT_PAUSES; p++) begin
+        if (abort < ABORT_BEATS) begin
+          send(paused_early_window(clean + (abort % clean_count), abort_beats[abort], 0, ABORT_IDLE_CYCLES));
+        end else begin
+          tlast_cycle = ABORT_FIRST_CYCLE + ABORT_STEP_CYCLES * (abort - ABORT_BEATS);
+          send(paused_early_window(clean + (abort % clean_count), ABORT_PAUSE_BEAT, ABORT_PAUSE_BEAT,
+                                   tlast_cycle - ABORT_PAUSE_BEAT));
+        end
+        abort++;
+      end
+      drain();
+      for (int p = 0; p < 4; p++) begin
+        ring_read(p + 1, REG_PART_STATUS, status);
+        if (status[1] !== 1'b0) begin
+          error($sformatf("partition %0d: STATUS 0x%08h shows sync after an aborted window (abort group %0d)", p,
+                          status, group));
+        end
+      end
+      group++;
+    end
+    send_wrapped(clean, clean_count, 0, 4);
+    drain();
+    check_part_results_group(clean, 4);
+    check_counters("early TLAST in each phase");
   endtask
 
   // OUTPUT BACK-PRESSURE
@@ -1421,12 +1516,17 @@ module neiva_demod_tb;
   endtask
 
   // SETTINGS AND PARTITION ENABLES
+  int cover_bits [0:9] = '{4, 8, 16, 32, 64, 128, 256, 412, 372, 124};
+  int cover_distinct [0:3] = '{16, 124, 372, 412};
+
   task automatic run_settings();
     int base;
     int count;
     int clean;
     int clean_count;
     int part;
+    int started;
+    int previous_windows [0:3];
     int windows [0:3];
     int previous;
     logic [31:0] status;
@@ -1434,6 +1534,14 @@ module neiva_demod_tb;
     load_case("mixed", base, count);
     load_case("workload", clean, clean_count);
     power_on();
+
+    // Every stored bit of BURST_BITS at every partition
+    for (int step = 0; step < 10; step++) begin
+      for (int p = 0; p < 4; p++) ring_write(p + 1, REG_BURST_BITS, 32'(cover_bits[(step + p) % 10]));
+      for (int p = 0; p < 4; p++) begin
+        expect_register(p + 1, REG_BURST_BITS, 32'(cover_bits[(step + p) % 10]), "BURST_BITS read-back");
+      end
+    end
 
     // Stored values of odd writes
     ring_write(1, REG_BURST_BITS, 32'h0000_01FF);
@@ -1469,10 +1577,41 @@ module neiva_demod_tb;
     wait_ring_sent();
     wait_ring_cycles(12);
 
-    // Defaults back, then burst_bits rewritten under traffic
+    // Defaults back
     ring_write(0, REG_PART_ENABLE, 32'hF);
     ring_write(BROADCAST, REG_BURST_BITS, 32'd256);
     ring_write(BROADCAST, REG_SYNC_THRESHOLD, vector_threshold);
+    wait_ring_cycles(WAIT_RING_CYCLES);
+
+    // Burst lengths that set bit 4, one per partition
+    for (int p = 0; p < 4; p++) ring_write(p + 1, REG_BURST_BITS, 32'(cover_distinct[p]));
+    wait_ring_cycles(WAIT_RING_CYCLES);
+    read_part_windows(previous_windows);
+    clear_length_counts();
+    send_range(clean, 8);
+    drain();
+    check_distribution(previous_windows, "burst lengths that set bit 4");
+    check_counters("burst lengths that set bit 4");
+
+    // A write that lands while a window loads applies from the next window
+    ring_write(BROADCAST, REG_BURST_BITS, 32'd372);
+    wait_ring_cycles(WAIT_RING_CYCLES);
+    clear_length_counts();
+    started = count_windows;
+    send(good_window(clean + 8));
+    while (count_windows == started) @(posedge clk);
+    wait_cycles(rand_range(20, 300));
+    ring_write(BROADCAST, REG_BURST_BITS, 32'd124);
+    wait_ring_cycles(WAIT_RING_CYCLES);
+    send(good_window(clean + 9));
+    drain();
+    if (bursts_by_words[372 / 4] != 1 || bursts_by_words[124 / 4] != 1) begin
+      error("a BURST_BITS write during a window's load did not apply from the next window exactly");
+    end
+    check_counters("BURST_BITS written during a load");
+
+    // burst_bits rewritten under traffic
+    ring_write(BROADCAST, REG_BURST_BITS, 32'd256);
     wait_ring_cycles(WAIT_RING_CYCLES);
     input_gap_percent = 4;
     output_ready_percent = 80;
