@@ -53,3 +53,12 @@ corners. Overflow and DRC are not measured before routing.
      - n/a
      - n/a
      - die 3,829 x 3,066 um (1.249:1)
+   * - r04_mutants
+     - both
+     - mutants on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25 of 30 (top) and 24 of 30 (partition) caught
