@@ -66,8 +66,8 @@ Remaining survivors and why no test was written for them (reasoned from the RTL,
      - the partition leaves ring reset one cycle earlier, behind the top node, which gates TREADY
    * - partition 26
      - a lane flag written to the wrong entry
-     - the flag keeps its start value; from all ones this is harmless, from zeros it would break the polarity
-       choice, and no port reaches it; this is a weakness of the search RTL that stays listed
+     - the flag keeps its power-up value; from all ones the mutant is harmless, from zeros it would break the
+       polarity choice, and the bench cannot set that start value from the ports; this gap stays listed
    * - partition control 105
      - abort condition inverted for ``ro_sync``
      - needs an early TLAST in the single cycle in which the frequency estimate starts; no such test yet
