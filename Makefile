@@ -106,6 +106,33 @@ $(eval $(call stages,demod_part,$(PARTITION_MACROS),,))
 # The top reads the partition's SRAM views too: the partition's RTL is parsed, though kept as a black box.
 $(eval $(call stages,neiva_demod,$(TOP_MACROS) $(PARTITION_MACROS),demod_part,$(PARTITION_VIEW_FILES)))
 
+# CLOCK TREE AND GLOBAL ROUTE
+# Partition only. The tree is built from the clock pins, and timing is repaired against the propagated clocks.
+PART_DIR := $(BUILD_DIR)/demod_part
+
+$(PART_DIR)/6_cts.stamp: $(PART_DIR)/5_place.odb flow/lib/cts.tcl flow/demod_part/clock.tcl $(FLOW_LIB) \
+  flow/demod_part/setup.tcl constraints/demod_part/func.sdc FORCE
+	$(update_stamp)
+$(PART_DIR)/6_cts.odb: $(PART_DIR)/6_cts.stamp
+	BLOCK=demod_part $(OPENROAD) flow/lib/cts.tcl > $(PART_DIR)/6_cts.log 2>&1
+	grep '^cts:' $(PART_DIR)/6_cts.log
+
+# Timing and clock latency after the tree, one corner a session.
+$(PART_DIR)/6_cts.%.timing.rpt: $(PART_DIR)/6_cts.odb flow/lib/report_timing.tcl flow/lib/report_clock.tcl
+	BLOCK=demod_part STAGE=6_cts CORNER=$* $(OPENROAD) flow/lib/report_clock.tcl > $(PART_DIR)/6_cts.$*.timing.log 2>&1
+	grep -E '^(timing|latency):' $@
+
+$(PART_DIR)/7_groute.stamp: $(PART_DIR)/6_cts.odb flow/lib/groute.tcl $(FLOW_LIB) flow/demod_part/setup.tcl \
+  constraints/demod_part/func.sdc FORCE
+	$(update_stamp)
+$(PART_DIR)/7_groute.odb: $(PART_DIR)/7_groute.stamp
+	BLOCK=demod_part $(OPENROAD) flow/lib/groute.tcl > $(PART_DIR)/7_groute.log 2>&1
+	grep '^groute:' $(PART_DIR)/7_groute.log
+
+.PHONY: cts-demod_part groute-demod_part
+cts-demod_part: $(PART_DIR)/6_cts.odb $(PART_DIR)/6_cts.slow.timing.rpt $(PART_DIR)/6_cts.fast.timing.rpt
+groute-demod_part: $(PART_DIR)/7_groute.odb
+
 synth: synth-demod_part synth-neiva_demod
 place: place-demod_part place-neiva_demod
 timing: timing-demod_part timing-neiva_demod

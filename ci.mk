@@ -1,5 +1,5 @@
 # Checks run on every landing: model self-test, bench, flow to placement of the partition, early constraint runs.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 CI_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: ci ci-bench ci-early vectors model-check
