@@ -110,12 +110,14 @@ $(eval $(call stages,neiva_demod,$(TOP_MACROS) $(PARTITION_MACROS),demod_part,$(
 # Partition only. The tree is built from the clock pins, and timing is repaired against the propagated clocks.
 PART_DIR := $(BUILD_DIR)/demod_part
 
-$(PART_DIR)/6_cts.stamp: $(PART_DIR)/5_place.odb flow/lib/cts.tcl flow/demod_part/clock.tcl $(FLOW_LIB) \
-  flow/demod_part/setup.tcl constraints/demod_part/func.sdc FORCE
+# The repair runs in a session of its own, which reads the SDC only once the tree is built.
+$(PART_DIR)/6_cts.stamp: $(PART_DIR)/5_place.odb flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/demod_part/clock.tcl \
+  $(FLOW_LIB) flow/demod_part/setup.tcl constraints/demod_part/func.sdc FORCE
 	$(update_stamp)
 $(PART_DIR)/6_cts.odb: $(PART_DIR)/6_cts.stamp
-	BLOCK=demod_part $(OPENROAD) flow/lib/cts.tcl > $(PART_DIR)/6_cts.log 2>&1
-	grep '^cts:' $(PART_DIR)/6_cts.log
+	BLOCK=demod_part $(OPENROAD) flow/lib/cts.tcl > $(PART_DIR)/6_1_tree.log 2>&1
+	BLOCK=demod_part $(OPENROAD) flow/lib/cts_repair.tcl > $(PART_DIR)/6_cts.log 2>&1
+	grep -h '^cts:' $(PART_DIR)/6_1_tree.log $(PART_DIR)/6_cts.log
 
 # Timing and clock latency after the tree, one corner a session.
 $(PART_DIR)/6_cts.%.timing.rpt: $(PART_DIR)/6_cts.odb flow/lib/report_timing.tcl flow/lib/report_clock.tcl
@@ -127,7 +129,7 @@ $(PART_DIR)/7_groute.stamp: $(PART_DIR)/6_cts.odb flow/lib/groute.tcl $(FLOW_LIB
 	$(update_stamp)
 $(PART_DIR)/7_groute.odb: $(PART_DIR)/7_groute.stamp
 	BLOCK=demod_part $(OPENROAD) flow/lib/groute.tcl > $(PART_DIR)/7_groute.log 2>&1
-	grep '^groute:' $(PART_DIR)/7_groute.log
+	sed -n '/Final congestion report/,/^Total /p' $(PART_DIR)/7_groute.log | grep -E '^(Layer|Metal|Total)'
 
 .PHONY: cts-demod_part groute-demod_part
 cts-demod_part: $(PART_DIR)/6_cts.odb $(PART_DIR)/6_cts.slow.timing.rpt $(PART_DIR)/6_cts.fast.timing.rpt
@@ -177,6 +179,27 @@ check-floorplan-fails: $(BUILD_DIR)/demod_part/5_place.odb
 	! BLOCK=demod_part FLOW_OVERRIDES="max_routing_layer TopMetal1" $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/demod_part/check_floorplan_fails.log 2>&1
 	grep -E '^FAIL' $(BUILD_DIR)/demod_part/check_floorplan_fails.log
+
+# Scan shift on each placed netlist: every chain must return its pattern after exactly its stitched length.
+.PHONY: scan-sim scan-sim-fails four-state four-state-fails
+scan-sim: $(BUILD_DIR)/demod_part/5_place.odb $(BUILD_DIR)/neiva_demod/5_place.odb
+	PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/scan_shift_sim.py demod_part neiva_demod
+
+# The simulation must fail when it expects chain 3 of the partition one flop longer than stitched.
+scan-sim-fails: $(BUILD_DIR)/demod_part/5_place.odb
+	mkdir -p $(BUILD_DIR)/scan_sim
+	! PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/scan_shift_sim.py demod_part --skew-length 3 1 \
+	  > $(BUILD_DIR)/scan_sim/fails.log 2>&1
+	grep -E '^demod_part: SCAN (MISMATCH: chain 3 |CHAIN 3: .* [1-9][0-9]* mismatches)' $(BUILD_DIR)/scan_sim/fails.log
+
+# Four-state gate simulation of both synthesized levels: no control output of the top may be unknown after reset.
+four-state: $(BUILD_DIR)/demod_part/1_synth.odb $(BUILD_DIR)/neiva_demod/1_synth.odb
+	scripts/four_state.sh $(BUILD_DIR)/four_state/run.log
+
+# With both resets never asserted, the flops stay unknown and the check must fail.
+four-state-fails: $(BUILD_DIR)/demod_part/1_synth.odb $(BUILD_DIR)/neiva_demod/1_synth.odb
+	! scripts/four_state.sh $(BUILD_DIR)/four_state/fails.log +no_reset
+	grep -E '^FOUR STATE FAIL: s_axis_tready is x' $(BUILD_DIR)/four_state/fails.log
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/demod_part $(BUILD_DIR)/neiva_demod

@@ -48,7 +48,7 @@ their ``+test`` argument. The status column gives the state at the last bench ru
      - medium
      - Samples before the window read as zero, in the model and the RTL.
      - ``+test=span``, four-state run
-     - ``+test=span`` passes; the four-state run does not exist yet
+     - ``+test=span`` passes; the four-state run (``make four-state``) passes
    * - DR-5
      - After a core reset alone the ``clk`` copies were at their defaults while the ring kept the written values,
        and windows went to a disabled partition. A reset on the capture edge could load a mix of old and new bits.

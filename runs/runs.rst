@@ -62,3 +62,12 @@ corners. Overflow and DRC are not measured before routing.
      - n/a
      - n/a
      - 25 of 30 (top) and 24 of 30 (partition) caught
+   * - r05_partition_clock_tree
+     - demod_part
+     - clock tree, repair, global route
+     - +0.04 (clk group; part_id paths -1.518 before their constraint was fixed)
+     - n/a
+     - +0.038
+     - 0
+     - n/a
+     - 664 hold buffers, 1.13% of cell area

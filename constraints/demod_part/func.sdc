@@ -65,3 +65,8 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# The part_id strap is tied to a constant at the top and never changes in operation. Its paths into the ring
+# domain (node address match and ID register) are static, so they are bound by one ring_clk period instead of
+# the clk period of the other crossings.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports part_id*] -to [get_clocks ring_clk]

@@ -136,16 +136,24 @@ proc stitch_chain {index order} {
     }
 }
 
-# A tie cell and its net are removed once nothing but the tie is left on the net.
+# A tie cell and its net are removed once nothing but the tie is left on the net. Buffers that synthesis or
+# repair put between the tie and the port go with it, or the old net would still drive the port in a netlist.
 proc drop_tie {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} return
-    set ties {}
+    set drivers {}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} return
-        lappend ties [$iterm getInst]
+        lappend drivers [$iterm getInst]
     }
-    foreach tie $ties {
-        if {[string match sg13g2_tie* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+    foreach driver $drivers {
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            odb::dbInst_destroy $driver
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            drop_tie $input
+        }
     }
     if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
 }

@@ -17,7 +17,8 @@ design-review table.
 ## Status
 
 Both levels are synthesised at full size (`LANES` = 5), scan-replaced, floorplanned, gridded and placed, and
-the top-level bench passes all its runs on the RTL. All figures below come from commit 564d871 (run records in
+the top-level bench passes all its runs on the RTL. The placement and bench figures below come from commit 564d871, the clock-tree figures from the commit that
+added the tree stage (run records in
 [runs/](runs/runs.rst)).
 
 The design is not signed off. The routed layouts, GDS and the full `signoff run` of either level do not exist
@@ -40,7 +41,8 @@ yet; every check beyond the bench, the early constraint runs and placement is op
 | sample chain, port to `u_part3` | at most 6 cycles | 6 cycles | RTL assertions in every bench run |
 | decision to rotated branch metrics | at most 4 cycles | 4 cycles | RTL assertion |
 | mutants caught | 85% of 30, 70% of 20 in control | 80% / 76.7% of 30; control bar met | `signoff run --only mutants`, listed in signoff/pending |
-| clock tap spread, insertion, skew, hold buffers | 150 ps, 5.1 ns, 0.5 / 0.8 ns, 10% | not built | |
+| partition clock: insertion, skew, hold buffers | 5.1 ns, 0.5 ns, under 10% | 3.33 ns, 0.443 ns (slow) and 0.476 ns (fast), 1.13% | runs/r05_partition_clock_tree.rst, after the tree, before routing |
+| H-tree tap spread, block skew | 150 ps, 0.8 ns | not built | |
 | static IR drop | 1.5% a level | not built | |
 | DRC, LVS, antennas, sign-off timing | clean | not built | |
 
@@ -57,5 +59,8 @@ in `$PDK_ROOT`.
 | `make views` | the partition abstract (LEF and Liberty, one corner a session) |
 | `make vectors` | regenerates `tests/cases/` and `rtl/demod_consts_pkg.sv` from the reference model |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make scan-sim` | shifts a pattern through every scan chain of both placed netlists (Verilator) |
+| `make four-state` | four-state gate simulation (Icarus) of both synthesised levels: no control output of the top is unknown after reset |
+| `make check-floorplan-fails`, `make scan-sim-fails`, `make four-state-fails` | each shows its check failing on a bad input |
 
 Build products go to `build/`, which may be a link to a cache folder.
