@@ -17,12 +17,12 @@ design-review table.
 ## Status
 
 Both levels are synthesised at full size (`LANES` = 5), scan-replaced, floorplanned, gridded and placed, and
-the top-level bench passes all its runs on the RTL. The placement and bench figures below come from commit 564d871, the clock-tree figures from the commit that
-added the tree stage (run records in
+the top-level bench passes all its runs on the RTL. The placement and bench figures below come from commit 564d871, the clock-tree figures from commit c143215 (run records in
 [runs/](runs/runs.rst)).
 
 The design is not signed off. The routed layouts, GDS and the full `signoff run` of either level do not exist
-yet; every check beyond the bench, the early constraint runs and placement is open.
+yet, and only the partition has a clock tree. Every check beyond the bench, the mutants, the early
+constraint runs and placement is open, and signoff/pending lists the mutant shortfall with its figures.
 
 ## Targets and measured results
 
