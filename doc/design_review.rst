@@ -77,7 +77,8 @@ their ``+test`` argument. The status column gives the state at the last bench ru
      - The top's tree is built to the partition's clock-pin-to-register latency, the 0.8 ns is shared as 0.15 +
        0.15 + 0.5, and hold between the levels includes the latency difference.
      - flat timing script
-     - not built yet (no clock tree)
+     - partition tree built (mean latency 3.054 ns slow, 1.499 ns fast); the top's tree and the flat timing script
+       are not built yet
    * - DR-9
      - About 72 general 8x8 multipliers and 2,500 scan flops could put the partition at 25,000 to 30,000 cells and
        1.78 mm2.
@@ -91,7 +92,8 @@ their ``+test`` argument. The status column gives the state at the last bench ru
      - medium
      - Every DOUT goes straight into a register at the pin edge, and hold is repaired at both corners.
      - placement
-     - open until placed timing of the SRAM read paths is recorded
+     - placed read slack 0.30 to 1.51 ns at the slow corner (runs/r03_place_both_levels.rst); partition hold met at
+       both corners after its tree (runs/r05_partition_clock_tree.rst); the top's hold is not repaired yet
    * - R2-1
      - The stream output budget of 4.3 ns leaves 4.40 ns from the ``clk`` pin, which an insertion delay near the
        5.1 ns limit uses up before any data path.
