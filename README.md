@@ -40,6 +40,7 @@ constraint runs and placement is open, and signoff/pending lists the mutant shor
 | plain channels | at most 30 um | 29.76 um | floorplan check |
 | sample chain, port to `u_part3` | at most 6 cycles | 6 cycles | RTL assertions in every bench run |
 | decision to rotated branch metrics | at most 4 cycles | 4 cycles | RTL assertion |
+| line and branch coverage of the bench | 90% each | 99.6% / 99.2% (top), 99.6% / 99.0% (partition) | `signoff run --only coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 80% / 76.7% of 30; control bar met | `signoff run --only mutants`, listed in signoff/pending |
 | partition clock: insertion, skew, hold buffers | 5.1 ns, 0.5 ns, under 10% | 3.33 ns, 0.443 ns (slow) and 0.476 ns (fast), 1.13% | runs/r05_partition_clock_tree.rst, after the tree, before routing |
 | H-tree tap spread, block skew | 150 ps, 0.8 ns | not built | |
@@ -54,7 +55,7 @@ in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command: model self-test, bench on both levels through `signoff run --only lock,design,bench`, flow of `demod_part` to placement with its constraint, macro and supply checks, the floorplan check, and `signoff run --early` on both levels |
+| `.ci/run` (runs `make ci`) | the test command: model self-test, bench, coverage and mutants on both levels through `signoff run --only lock,design,bench,coverage,mutants`, flow of `demod_part` to placement with its constraint, macro and supply checks, the floorplan check, and `signoff run --early` on both levels |
 | `make place` | synthesis, scan flop replacement, floorplan, power grid and placement of both levels |
 | `make views` | the partition abstract (LEF and Liberty, one corner a session) |
 | `make vectors` | regenerates `tests/cases/` and `rtl/demod_consts_pkg.sv` from the reference model |
