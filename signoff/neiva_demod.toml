@@ -1,5 +1,8 @@
 include = "signoff/neiva_demod.limits.toml"
 design = "design.json"
+# The top's DRC (11.7 mm2 of die, the partitions as black boxes) took 3,260 s on this machine, and its
+# equivalence and mutant runs half an hour each; every tool time-out is multiplied by this factor.
+patience = 4
 
 [files]
 synth = "build/neiva_demod/1_synth.v"
