@@ -36,7 +36,14 @@ foreach module $::env(BLACK_BOXES) {
 }
 
 # GENERIC
-synth -top $top -flatten -run :fine
+# Memories are the SRAM macros, instantiated by name, so every array that the front end reads as a memory is a
+# register file: it becomes registers, one word each, before any pass can widen or merge its words. State machines
+# keep their encoding (-nofsm). Both keep every register in step with its RTL name: with two words widened into
+# one and the states recoded, 1,195 registers of the partition could not be compared with the RTL.
+yosys proc
+flatten
+memory_map
+synth -top $top -flatten -nofsm -run :fine
 memory_map
 opt -purge
 techmap
