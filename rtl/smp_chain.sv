@@ -45,7 +45,9 @@ module smp_chain (
     hop_valid_q <= smp_in_valid;
     hop_last_q <= smp_in_last;
     hop_data_q <= smp_in_data;
-    if (hop_check_q) begin
+    // rst_n is part of the guard: from a random start state the reset may be low at the first edge without
+    // having fallen, so hop_check_q has not been cleared yet.
+    if (hop_check_q && rst_n) begin
       assert (smp_out_valid == hop_valid_q);
       assert (!hop_valid_q || (smp_out_data == hop_data_q && smp_out_last == hop_last_q));
     end
