@@ -65,9 +65,10 @@ module cand_queue (
   assign collect_index = record_collect_q[2:0];
   assign read_index = record_read_q[2:0];
 
-  // Pop is left out of the space figures, which only costs a cycle when the FIFO is nearly full.
-  assign record_space_next = (record_count_q + {3'd0, push}) < 4'(RECORDS);
-  assign queue_space_next = (queue_count_q + {8'd0, push}) < 9'd256;
+  // Pop is left out of the space figures, which only costs a cycle when the FIFO is nearly full. push follows
+  // s_axis_tvalid in the same cycle, so it selects between two figures of the registered counts.
+  assign record_space_next = push ? ((record_count_q + 4'd1) < 4'(RECORDS)) : (record_count_q < 4'(RECORDS));
+  assign queue_space_next = push ? ((queue_count_q + 9'd1) < 9'd256) : (queue_count_q < 9'd256);
   assign in_flight = record_count_q;
 
   assign collect_valid = record_collect_q != record_write_q;

@@ -42,7 +42,9 @@ module dispatch (
   assign busy_next = (busy_q & ~done_mask) | start_mask;
   assign last_part_next = window_start ? pick_q : last_part_q;
   assign free_mask_next = part_enable & idle_q & ~busy_next;
-  assign free_next = |free_mask_next;
+  // window_start follows s_axis_tvalid in the same cycle, so it selects between two figures of the registers.
+  assign free_next = window_start ? |(part_enable & idle_q & ~(busy_q & ~done_mask) & ~(4'b0001 << pick_q))
+                                  : |(part_enable & idle_q & ~(busy_q & ~done_mask));
 
   // ROUND ROBIN
   // The search starts after the partition of the last window, so a freed partition waits its turn.
