@@ -60,6 +60,53 @@ remove_fillers
 buffer_ports -inputs -outputs -buffer_cell $eco_port_buffer
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+# SRAM OUTPUTS
+# An SRAM output may drive 64 fF. repair_design buffers such a net next to its loads, so a register placed far
+# from the pin still leaves the whole wire on the SRAM, and the fresh reroute below can lengthen it further. Each
+# SRAM output whose farthest load lies more than macro_output_reach um from the pin gets a buffer just outside
+# the macro beside the pin; detailed placement then legalizes it.
+if {[info exists macro_output_reach]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set sram_buffers 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} { continue }
+        set outline [$inst getBBox]
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin direction] ne "output"} { continue }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || $net eq "NULL"} { continue }
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set px [expr {([$box xMin] + [$box xMax]) / 2}]
+            set py [expr {([$box yMin] + [$box yMax]) / 2}]
+            set far 0
+            set loads {}
+            foreach load [get_pins -quiet -of_objects $net] {
+                if {[get_property $load direction] ne "input"} { continue }
+                set lbox [[[sta::sta_to_db_pin $load] getInst] getBBox]
+                set distance [expr {abs(([$lbox xMin] + [$lbox xMax]) / 2 - $px) + abs(([$lbox yMin] + [$lbox yMax]) / 2 - $py)}]
+                if {$distance > $far} { set far $distance }
+                lappend loads $load
+            }
+            if {$far <= $macro_output_reach * $dbu || [llength $loads] == 0} { continue }
+            # Just outside the macro's edge nearest the pin.
+            set gap [expr {3.0 * $dbu}]
+            set edges [list \
+                [list [expr {$py - [$outline yMin]}] $px [expr {[$outline yMin] - $gap}]] \
+                [list [expr {[$outline yMax] - $py}] $px [expr {[$outline yMax] + $gap}]] \
+                [list [expr {$px - [$outline xMin]}] [expr {[$outline xMin] - $gap}] $py] \
+                [list [expr {[$outline xMax] - $px}] [expr {[$outline xMax] + $gap}] $py]]
+            set nearest [lindex [lsort -real -index 0 $edges] 0]
+            set x [expr {[lindex $nearest 1] / double($dbu)}]
+            set y [expr {[lindex $nearest 2] / double($dbu)}]
+            incr sram_buffers
+            insert_buffer -buffer_cell $macro_output_buffer -net $net -load_pins $loads -location [list $x $y] \
+                -buffer_name sramout_$sram_buffers -net_name sramout_$sram_buffers
+        }
+    }
+    puts "eco: $sram_buffers SRAM outputs buffered at the pin"
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 100
 set added [expr {[llength [$block getInsts]] - [dict size $old_instances]}]
