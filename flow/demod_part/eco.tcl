@@ -1,4 +1,7 @@
 # TIMING ECO
+# The repair reads the nominal extraction at both corners. With the corner-scaled extraction and a 0.10 ns setup
+# margin, as the top has, the rerouted partition missed setup by 0.074 ns on an SRAM read path at sign-off, against
+# 0.007 ns with these settings (runs/r10_second_pass.rst).
 set eco_hold_margin 0.12                ;# ns, covers the fresh reroute and sign-off's minimum-RC extraction at the fast corner;
                                         ;# 0.08 left +0.027 ns in the own extraction and -0.008 ns at sign-off
 set eco_setup_margin 0.0                ;# ns

@@ -19,10 +19,21 @@ set_wire_parasitics
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-# The extraction annotates one corner; every loaded corner reads it back from the file.
+# The extraction annotates one corner; every loaded corner reads it back from a file.
 write_spef $build_dir/8_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_route.spef
+if {[info exists eco_corner_cap_factors]} {
+    # The rules are nominal only. Sign-off takes their capacitance times 1.12 at the slow corner and 0.88 at the
+    # fast one, so each corner reads its own scaled copy.
+    # adjust_rc scales the extraction as it came, not the last adjustment.
+    foreach {corner factor} $eco_corner_cap_factors {
+        adjust_rc -cc_factor $factor -gndc_factor $factor
+        write_spef $build_dir/8_route.$corner.spef
+        read_spef -corner $corner $build_dir/8_route.$corner.spef
+    }
+} else {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/8_route.spef
+    }
 }
 # The timer gives seconds.
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
