@@ -2,16 +2,16 @@ name,figure,value
 demod_part,bench_cycles,30235
 demod_part,bench_window_cycles,3857
 demod_part,bench_window_interval_cycles,1024
-demod_part,cell_area_um2,973761
-demod_part,core_area_um2,2.59538e+06
-demod_part,die_area_um2,2.61493e+06
-demod_part,excepted_endpoints,2494
+demod_part,cell_area_um2,988333
+demod_part,core_area_um2,2.59472e+06
+demod_part,die_area_um2,2.61426e+06
+demod_part,excepted_endpoints,2462
 demod_part,exceptions,22
-demod_part,hold_slack_ns,-0.008037
+demod_part,hold_slack_ns,0.086096
 demod_part,max_delays_ns,48.695
 demod_part,period_ns,8.695
-demod_part,power_mw,47.5985
-demod_part,setup_slack_ns,0.040645
-demod_part,synth_cells,46560
-demod_part,timed_endpoints,27069
-demod_part,wire_length_um,2.60961e+06
+demod_part,power_mw,49.4554
+demod_part,setup_slack_ns,-0.007359
+demod_part,synth_cells,46489
+demod_part,timed_endpoints,26988
+demod_part,wire_length_um,2.61152e+06
