@@ -98,3 +98,12 @@ corners. Overflow and DRC are not measured before routing.
      - n/a
      - 0 (partition); top not finished
      - partition SIGNOFF FAIL; top without verdict (DRC running)
+   * - r09_top_signoff
+     - neiva_demod
+     - ``signoff run`` in full twice on the first pass's top, both modes, the second with ``--record``
+     - -0.107 (sign-off)
+     - -0.109
+     - +0.058
+     - n/a
+     - 0 (sign-off decks)
+     - SIGNOFF FAIL: 24 passed, failed levels (the partition's run says FAIL), five open items
