@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work. Each finding was shown with a failing case,
 and the plan was fixed. A second reading of the plan gave five more cases (R2-1 to R2-5). Bench runs are named by
-their ``+test`` argument. The status column gives the state after the first full pass through layout and
-sign-off (runs/r08_signoff.rst), with the bench at 15 of 15 items passed on both levels.
+their ``+test`` argument. The status column gives the state after the second pass through layout and sign-off
+(runs/r10_second_pass.rst), with the bench at 15 of 15 items passed on both levels.
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +77,10 @@ sign-off (runs/r08_signoff.rst), with the bench at 15 of 15 items passed on both
      - The top's tree is built to the partition's clock-pin-to-register latency, the 0.8 ns is shared as 0.15 +
        0.15 + 0.5, and hold between the levels includes the latency difference.
      - flat timing script (``make flat-timing``)
-     - measured on the routed layouts: the top's flops 2.508 ns below their tap and the partitions' 2.533 ns, a
-       difference of 0.025 ns (slow), 0.051 ns (fast and typical); the delay chain below the top's tap is trimmed
-       against the partition views' latency in the ECO stage (runs/r07_top_clock_and_route.rst)
+     - measured on the routed layouts of the second pass: the top's flops 2.479 ns below their tap and the
+       partitions' 2.563 ns, a difference of 0.084 ns (slow), 0.072 ns (fast), 0.087 ns (typical); the delay
+       chain below the top's tap is trimmed against the partition views' latency in the ECO stage
+       (runs/r07_top_clock_and_route.rst, runs/r10_second_pass.rst)
    * - DR-9
      - About 72 general 8x8 multipliers and 2,500 scan flops could put the partition at 25,000 to 30,000 cells and
        1.78 mm2.
@@ -93,9 +94,11 @@ sign-off (runs/r08_signoff.rst), with the bench at 15 of 15 items passed on both
      - medium
      - Every DOUT goes straight into a register at the pin edge, and hold is repaired at both corners.
      - placement
-     - hold is repaired at both corners after the tree, at global route and in the ECO of both levels; sign-off of
-       the routed partition leaves one SRAM data input 8 ps short at the fast corner, and two SRAM outputs 1.1 and
-       3.4 fF over their 64 fF limit (signoff/pending, runs/r08_signoff.rst)
+     - hold is repaired at both corners after the tree, at global route and in the ECO of both levels; at
+       sign-off of the second pass hold holds (+0.086 ns in the partition), and every SRAM output is within
+       64 fF once the ECO buffers those whose loads lie over 150 um away. The registers that take DOUT are
+       not all at the pin edge: one reads it 200 um away, and its read path missed setup by 0.074 ns in one
+       ECO variant of the second pass (runs/r10_second_pass.rst)
    * - R2-1
      - The stream output budget of 4.3 ns leaves 4.40 ns from the ``clk`` pin, which an insertion delay near the
        5.1 ns limit uses up before any data path.
@@ -104,11 +107,11 @@ sign-off (runs/r08_signoff.rst), with the bench at 15 of 15 items passed on both
        notes ask for matched neighbour clocks. The project targets 3.3 ns insertion at the slow corner. The flat
        timing script also reports the stream ports from the ``clk`` pin.
      - flat timing script (``make flat-timing``)
-     - measured: insertion delay 4.342 ns (slow), above the 3.3 ns project target and within the 5.1 ns limit.
-       From the ``clk`` pin the stream outputs miss their budgets by 2.283 ns (``m_axis_*``) and 0.859 ns
-       (``s_axis_tready``) at the slow corner, and the inputs' hold by about 3.1 ns; against the mean register
-       arrival, as the port budgets are specified, sign-off's timing holds except one ``s_axis_tvalid`` path
-       (runs/r08_signoff.rst)
+     - measured in the second pass: insertion delay 4.294 ns (slow), above the 3.3 ns project target and within
+       the 5.1 ns limit. From the ``clk`` pin the stream outputs miss their budgets by 2.064 ns (``m_axis_*``)
+       and 0.587 ns (``s_axis_tready``) at the slow corner, and the inputs' hold by 3.104 ns (``s_axis_*``) and
+       2.871 ns (``m_axis_tready``); against the mean register arrival, as the port budgets are specified,
+       sign-off's timing holds except one ``s_axis_tvalid`` path, -0.049 ns (runs/r10_second_pass.rst)
    * - R2-2
      - With the output stalled and short bursts or no-sync windows, more than 8 windows could be in flight while
        the queue still had room, and the record FIFO overflowed.
@@ -138,4 +141,5 @@ sign-off (runs/r08_signoff.rst), with the bench at 15 of 15 items passed on both
      - Every register of both levels lies within one 0.65 ns window of latency from its tap at each corner,
        leaving 0.15 ns for the tap spread.
      - flat timing script (``make flat-timing``)
-     - measured: 0.505 ns window (slow), 0.243 ns (fast), 0.319 ns (typical), with tap spreads of 72, 43 and 54 ps
+     - measured in the second pass: 0.476 ns window (slow), 0.245 ns (fast), 0.322 ns (typical), with tap spreads
+       of 78, 47 and 59 ps
