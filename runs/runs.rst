@@ -107,3 +107,12 @@ corners. Overflow and DRC are not measured before routing.
      - n/a
      - 0 (sign-off decks)
      - SIGNOFF FAIL: 24 passed, failed levels (the partition's run says FAIL), five open items
+   * - r10_second_pass
+     - both
+     - synthesis to GDS again with the RTL, synthesis and ECO changes; ``signoff run`` in full on both levels
+     - -0.007 (partition), -0.049 (top), sign-off
+     - -0.010 (partition), -0.049 (top)
+     - +0.086 (partition), +0.074 (top)
+     - 0
+     - 0 (sign-off decks, both levels)
+     - partition SIGNOFF FAIL on the 7 ps setup miss alone, mutants open, and SIGNOFF OPEN with the miss listed; top SIGNOFF FAIL on levels alone (25 passed), four open items
