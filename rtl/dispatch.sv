@@ -33,29 +33,34 @@ module dispatch (
   logic [3:0]  done_mask;
   logic [3:0]  busy_next;
   logic [1:0]  last_part_next;
-  logic [3:0]  free_mask_next;
   logic [1:0]  pick_next;
+  logic [3:0]  free_mask_held;                 // free partitions if no window starts
+  logic [3:0]  free_mask_started;              // free partitions if the window of pick_q starts
 
   // BUSY FLAGS
   assign start_mask = window_start ? (4'b0001 << pick_q) : 4'b0000;
   assign done_mask = result_done ? (4'b0001 << result_part) : 4'b0000;
   assign busy_next = (busy_q & ~done_mask) | start_mask;
   assign last_part_next = window_start ? pick_q : last_part_q;
-  assign free_mask_next = part_enable & idle_q & ~busy_next;
   // window_start follows s_axis_tvalid in the same cycle, so it selects between two figures of the registers.
-  assign free_next = window_start ? |(part_enable & idle_q & ~(busy_q & ~done_mask) & ~(4'b0001 << pick_q))
-                                  : |(part_enable & idle_q & ~(busy_q & ~done_mask));
+  assign free_next = window_start ? |free_mask_started : |free_mask_held;
 
   // ROUND ROBIN
-  // The search starts after the partition of the last window, so a freed partition waits its turn.
-  always_comb begin
-    pick_next = last_part_next;
+  // The search starts after the partition of the last window, so a freed partition waits its turn. window_start
+  // follows s_axis_tvalid in the same cycle, so both searches run on figures of the registers and the window start
+  // only selects between their results.
+  function automatic logic [1:0] round_robin(input logic [1:0] last, input logic [3:0] free);
+    round_robin = last;
     for (int step = 3; step >= 0; step--) begin
-      if (free_mask_next[2'(last_part_next + 2'(step) + 2'd1)]) begin
-        pick_next = 2'(last_part_next + 2'(step) + 2'd1);
+      if (free[2'(last + 2'(step) + 2'd1)]) begin
+        round_robin = 2'(last + 2'(step) + 2'd1);
       end
     end
-  end
+  endfunction
+
+  assign free_mask_held = part_enable & idle_q & ~(busy_q & ~done_mask);
+  assign free_mask_started = free_mask_held & ~(4'b0001 << pick_q);
+  assign pick_next = window_start ? round_robin(pick_q, free_mask_started) : round_robin(last_part_q, free_mask_held);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

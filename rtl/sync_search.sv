@@ -200,7 +200,9 @@ module sync_search
     logic              ref_act_q;
     logic              ref_first_q;
     logic              ref_last_q;
-    logic [1:0]        ref_sel_q;
+    // One register per lane: lanes 0 and 4 compute the same select, and synthesis would merge their registers,
+    // so that one register drove the sample multiplexers of both lanes.
+    (* keep *) logic [1:0] ref_sel_q;
     logic signed [7:0] ref_i_q;
     logic signed [7:0] ref_q_q;
     logic [8:0]        lane_h;

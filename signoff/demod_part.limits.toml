@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at 52% starting utilization: 852,349 um2 of cells after scan replacement and 496,721 um2 of SRAMs give a
+# 2.594 mm2 core, 2.614 mm2 with the row and site margins; 1% is left for snapping to rows and sites.
+[[goal]]
+figure = "die_area_um2"
+max = 2640000

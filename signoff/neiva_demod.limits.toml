@@ -69,3 +69,9 @@ max = 4096
 figure = "block_bursts_per_s"
 value = "115000000 / bench_window_interval_cycles"
 min = 112000
+
+# Outline: four partitions at their 52% outline, a 30 um west channel, a 30 um central channel and the 290 um
+# top-logic spine give 11.74 mm2 at 1.25:1; 1% is left for snapping to rows and sites.
+[[goal]]
+figure = "die_area_um2"
+max = 11850000

@@ -80,6 +80,98 @@ foreach inst [$chip_block getInsts] {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# SRAM OUTPUT REGISTERS
+# Every register whose D takes an SRAM output is placed in the nearest free row outside the keep-out, beside the
+# output pin, and fixed there before global placement. Left to the placer, one stood 200 um from its pin and its
+# read path missed setup at sign-off.
+proc free_slot {row x width} {
+    global occupied
+    if {![dict exists $occupied $row]} { return 1 }
+    foreach {start end} [dict get $occupied $row] {
+        if {$x + $width > $start && $x < $end} { return 0 }
+    }
+    return 1
+}
+
+proc place_output_registers {macro search} {
+    global chip_block dbu occupied
+    set outline [$macro getBBox]
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {min($px - [$outline xMin], [$outline xMax] - $px) < min($py - [$outline yMin], [$outline yMax] - $py)} {
+            error "floorplan: [$macro getName]/[[$iterm getMTerm] getName] is on a side edge"
+        }
+        set side [expr {$py - [$outline yMin] < [$outline yMax] - $py ? "south" : "north"}]
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $macro || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+            if {[[$load getMTerm] getName] ne "D"} continue
+            lappend registers [list $inst $px $side]
+        }
+    }
+
+    # Rows outside the keep-out, nearest first, on the side of the pins.
+    set rows {south {} north {}}
+    foreach row [$chip_block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= [$outline xMin] - $search || [$box xMin] >= [$outline xMax] + $search} continue
+        if {[$box yMax] <= [$outline yMin]} {
+            dict lappend rows south [list $row [expr {[$outline yMin] - [$box yMax]}]]
+        } elseif {[$box yMin] >= [$outline yMax]} {
+            dict lappend rows north [list $row [expr {[$box yMin] - [$outline yMax]}]]
+        }
+    }
+    set placed 0
+    foreach item [lsort -integer -index 1 $registers] {
+        lassign $item inst px side
+        set width [[$inst getMaster] getWidth]
+        # Nearest free sites to the pin by the sum of both offsets, each row searched both ways from the pin.
+        set best {}
+        foreach entry [lsort -integer -index 1 [dict get $rows $side]] {
+            lassign $entry row rise
+            if {[llength $best] && $rise >= [lindex $best 0]} break
+            set box [$row getBBox]
+            set site [[$row getSite] getWidth]
+            set target [expr {[$box xMin] + round(($px - $width / 2.0 - [$box xMin]) / double($site)) * $site}]
+            for {set step 0} {$step * $site <= $search} {incr step} {
+                set cost [expr {$rise + $step * $site}]
+                if {[llength $best] && $cost >= [lindex $best 0]} break
+                set found 0
+                foreach x [list [expr {$target - $step * $site}] [expr {$target + $step * $site}]] {
+                    if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+                    if {![free_slot $row $x $width]} continue
+                    set best [list $cost $row $x]
+                    set found 1
+                    break
+                }
+                if {$found} break
+            }
+        }
+        set done [llength $best]
+        if {$done} {
+            lassign $best cost row x
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [[$row getBBox] yMin]
+            $inst setPlacementStatus FIRM
+            dict lappend occupied $row $x [expr {$x + $width}]
+        }
+        if {!$done} { error "floorplan: no free site near [$macro getName] for [$inst getName]" }
+        incr placed
+    }
+    return $placed
+}
+
+set occupied {}
+foreach inst [$chip_block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set count [place_output_registers $inst [expr {round(60.0 * $dbu)}]]
+    puts "floorplan: [$inst getName], $count output registers fixed at the pins"
+}
+
 lassign [netlist_area] cell_area macro_area
 set core [$chip_block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]

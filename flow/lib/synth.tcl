@@ -41,6 +41,10 @@ foreach module $::env(BLACK_BOXES) {
 # keep their encoding (-nofsm). Both keep every register in step with its RTL name: with two words widened into
 # one and the states recoded, 1,195 registers of the partition could not be compared with the RTL.
 yosys proc
+# A register whose output the RTL marks keep stays one register: Yosys merges registers with equal inputs (opt_merge)
+# unless the cell itself is kept, and the attribute stays on the signal only.
+select -set kept_registers w:* a:keep %i %ci1:+\$dff,\$adff,\$dffe,\$adffe,\$sdff,\$sdffe\[Q\] t:\$*dff* %i
+setattr -set keep 1 @kept_registers
 flatten
 memory_map
 synth -top $top -flatten -nofsm -run :fine

@@ -1,0 +1,42 @@
+#!/bin/bash
+# Proves an RTL module equivalent to its copy at the frozen commit (Yosys equiv_make, equiv_simple, equiv_induct).
+# Usage: scripts/equiv_rtl.sh COMMIT MODULE [SED_SCRIPT]; SED_SCRIPT changes the current copy before the proof.
+set -euo pipefail
+
+commit=$1
+module=$2
+mutation=${3:-}
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+git show "$commit:rtl/$module.sv" | sed -E "s/^module $module\b/module ${module}_frozen/" > "$work/frozen.sv"
+cp "rtl/$module.sv" "$work/current.sv"
+if [ -n "$mutation" ]; then
+  sed -i -e "$mutation" "$work/current.sv"
+  if cmp -s "rtl/$module.sv" "$work/current.sv"; then
+    echo "EQUIV ERROR: the mutation changed nothing in $module" >&2
+    exit 2
+  fi
+fi
+
+others=()
+for file in rtl/*.sv; do
+  [ "$file" = "rtl/$module.sv" ] || others+=("$file")
+done
+
+files="${others[*]} $work/frozen.sv $work/current.sv"
+yosys -q -l "$work/equiv.log" -p "\
+  read_slang --ignore-assertions --top ${module}_frozen $files; hierarchy -top ${module}_frozen; \
+  proc; flatten; memory_map; opt_clean; async2sync; rename ${module}_frozen frozen; design -stash frozen; \
+  read_slang --ignore-assertions --top $module $files; hierarchy -top $module; \
+  proc; flatten; memory_map; opt_clean; async2sync; rename $module current; design -stash current; \
+  design -copy-from frozen -as frozen frozen; design -copy-from current -as current current; \
+  equiv_make frozen current equiv; hierarchy -top equiv; \
+  equiv_simple -seq 2; equiv_induct; equiv_status -assert\
+" > /dev/null 2>&1 || {
+  grep -E 'Found [0-9]+ unproven|ERROR' "$work/equiv.log" | head -5
+  echo "EQUIV FAIL: $module against $commit"
+  exit 1
+}
+grep -E 'Found [0-9]+ \$equiv cells' "$work/equiv.log" | tail -1
+echo "EQUIV PASS: $module against $commit"
