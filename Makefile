@@ -278,6 +278,37 @@ four-state-fails: $(BUILD_DIR)/demod_part/1_synth.v $(BUILD_DIR)/neiva_demod/1_s
 	! scripts/four_state.sh $(BUILD_DIR)/four_state/fails.log +no_reset
 	grep -E '^FOUR STATE FAIL: s_axis_tready is x' $(BUILD_DIR)/four_state/fails.log
 
+# Each search lane keeps its own reference-select register through synthesis (two bits for each of LANES = 5).
+KEPT_REGISTERS := 'u_search\.g_lane\[[0-9]+\]\.ref_sel_q' 10
+.PHONY: check-kept-registers check-kept-registers-fails equiv-rtl equiv-rtl-fails
+check-kept-registers: $(BUILD_DIR)/demod_part/1_synth.v
+	python3 scripts/count_kept_registers.py $< $(KEPT_REGISTERS) | tail -n 1
+
+# Synthesized from a copy of the RTL without the keep attribute, lanes 0 and 4 share one register and the check
+# must fail.
+KEPT_FAILS_DIR := $(BUILD_DIR)/kept_fails
+check-kept-registers-fails:
+	rm -rf $(KEPT_FAILS_DIR) && mkdir -p $(KEPT_FAILS_DIR)/rtl $(KEPT_FAILS_DIR)/demod_part
+	for file in $(call rtl_files,demod_part); do sed 's/(\* keep \*) //' $$file > $(KEPT_FAILS_DIR)/$$file; done
+	BLOCK=demod_part MACROS="$(PARTITION_MACROS)" BLACK_BOXES="" BUILD_DIR=$(KEPT_FAILS_DIR) \
+	  RTL_FILES="$(addprefix $(KEPT_FAILS_DIR)/,$(call rtl_files,demod_part))" ABC_PERIOD_PS=8695 \
+	  $(YOSYS) -c flow/lib/synth.tcl -q -l $(KEPT_FAILS_DIR)/synth.log > /dev/null
+	! python3 scripts/count_kept_registers.py $(KEPT_FAILS_DIR)/demod_part/1_synth.v $(KEPT_REGISTERS) \
+	  > $(KEPT_FAILS_DIR)/check.log
+	grep -E '^FAIL: kept registers .*: [0-9]+ flops' $(KEPT_FAILS_DIR)/check.log
+
+# RTL changes after a freeze are proved equivalent to the frozen modules.
+RTL_FREEZE_PREVIOUS := fd20525
+RTL_CHANGED_MODULES := dispatch sync_search
+equiv-rtl:
+	for module in $(RTL_CHANGED_MODULES); do scripts/equiv_rtl.sh $(RTL_FREEZE_PREVIOUS) $$module || exit 1; done
+
+# A copy of the round robin that skips one partition more must fail.
+equiv-rtl-fails:
+	! scripts/equiv_rtl.sh $(RTL_FREEZE_PREVIOUS) dispatch "s/free_mask_held & ~(4'b0001 << pick_q)/free_mask_held \& ~(4'b0010 << pick_q)/" \
+	  > $(BUILD_DIR)/equiv_rtl_fails.log 2>&1
+	grep -E '^EQUIV FAIL: dispatch' $(BUILD_DIR)/equiv_rtl_fails.log
+
 clean-flow:
 	rm -rf $(BUILD_DIR)/demod_part $(BUILD_DIR)/neiva_demod
 include ci.mk
@@ -286,19 +317,39 @@ include flow/flat.mk
 
 # SIGN-OFF
 # Every level from its committed sources to GDS, the sign-off tool on each level, then the project's own checks.
-# All of them run; the target fails if any of them fails.
+# The partition's sign-off runs while the top is built; the top's waits for it, since its levels check reads the
+# partition's verdict on the same GDS. Every part runs and leaves its exit status; the target fails if any failed.
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
-OWN_CHECKS := scan-sim four-state flat-timing check-tm2-spacing check-floorplan
-.PHONY: signoff own-checks own-checks-fail
-signoff: handoff
+SIGNOFF_RECORD ?= --record
+OWN_CHECKS := scan-sim four-state flat-timing check-tm2-spacing check-floorplan check-kept-registers
+.PHONY: signoff signoff-parts signoff-demod_part signoff-neiva_demod signoff-own-checks own-checks own-checks-fail
+signoff:
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/*.status
+	$(MAKE) --no-print-directory -j 3 signoff-parts || true
 	status=0; \
-	for level in demod_part neiva_demod; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	for part in demod_part neiva_demod own-checks; do \
+	  result=$$(cat $(SIGNOFF_OUT)/$$part.status 2>/dev/null || echo missing); \
+	  echo "signoff: $$part exit status $$result"; \
+	  [ "$$result" = 0 ] || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+signoff-parts: signoff-demod_part signoff-neiva_demod signoff-own-checks
+
+signoff-demod_part: handoff-demod_part
+	signoff run signoff/demod_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/demod_part; \
+	  echo $$? > $(SIGNOFF_OUT)/demod_part.status
+
+signoff-neiva_demod: handoff-neiva_demod signoff-demod_part
+	signoff run signoff/neiva_demod.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/neiva_demod; \
+	  echo $$? > $(SIGNOFF_OUT)/neiva_demod.status
+
+signoff-own-checks: handoff
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS); echo $$? > $(SIGNOFF_OUT)/own-checks.status
 
 own-checks: $(OWN_CHECKS)
 
 # Each own check refuses a bad input.
-own-checks-fail: scan-sim-fails four-state-fails flat-timing-fails check-tm2-spacing-fails check-floorplan-fails
+own-checks-fail: scan-sim-fails four-state-fails flat-timing-fails check-tm2-spacing-fails check-floorplan-fails \
+  check-kept-registers-fails equiv-rtl-fails

@@ -18,4 +18,4 @@ ci-early: $(BUILD_DIR)/demod_part/5_place.odb $(BUILD_DIR)/neiva_demod/1_synth.v
 	signoff run signoff/demod_part.toml --early $(BUILD_DIR)/demod_part/5_place.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/demod_part.early
 	signoff run signoff/neiva_demod.toml --early $(BUILD_DIR)/neiva_demod/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/neiva_demod.early
 
-ci: model-check ci-bench ci-flow ci-early
+ci: model-check ci-bench ci-flow ci-early check-kept-registers equiv-rtl

@@ -84,11 +84,13 @@ foreach inst [$chip_block getInsts] {
 # Every register whose D takes an SRAM output is placed in the nearest free row outside the keep-out, beside the
 # output pin, and fixed there before global placement. Left to the placer, one stood 200 um from its pin and its
 # read path missed setup at sign-off.
+# Placement keeps one site of padding on each side of a cell, so two registers stand two sites apart.
 proc free_slot {row x width} {
     global occupied
     if {![dict exists $occupied $row]} { return 1 }
+    set gap [expr {2 * [[$row getSite] getWidth]}]
     foreach {start end} [dict get $occupied $row] {
-        if {$x + $width > $start && $x < $end} { return 0 }
+        if {$x + $width + $gap > $start && $x < $end + $gap} { return 0 }
     }
     return 1
 }
