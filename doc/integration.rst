@@ -35,11 +35,32 @@ Clock entry
 -----------
 
 ``clk`` enters at the southwest pin and reaches five taps through a scripted H-tree (one tap per partition and one
-for the top logic). The block's insertion delay from the ``clk`` pin to its registers is limited to 5.1 ns. We built
-to a project target of 3.3 ns at the slow corner, and the routed block measures 4.342 ns there (2.022 ns fast), of
-which 1.31 to 1.38 ns is the H-tree to the taps (runs/r08_signoff.rst). Neighbours should clock their stream
-registers within the same latency, because from the ``clk`` pin itself the stream budgets do not hold.
-``ring_clk`` is asynchronous to ``clk`` and has its own tree.
+for the top logic). The insertion delay from the ``clk`` pin to the latest register of either level is limited to
+5.1 ns. ``ring_clk`` is asynchronous to ``clk`` and has its own tree.
+
+The figures below are from flat timing of both levels, each with its own extracted parasitics, on the second pass
+layouts (runs/r10_second_pass.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - H-tree to the taps
+     - Insertion delay (latest register)
+     - Mean latency of the top's registers
+   * - slow
+     - 1.244 to 1.322 ns
+     - 4.294 ns
+     - 3.723 ns
+   * - typical
+     - 0.827 to 0.887 ns
+     - 2.806 ns
+     - 2.407 ns
+   * - fast
+     - 0.598 to 0.645 ns
+     - 1.993 ns
+     - 1.693 ns
 
 Port budgets
 ------------
@@ -71,14 +92,103 @@ Port budgets
 
 Ports are timed with an sg13g2_buf_4 driver and a 10 fF load.
 
-The budgets count from the mean clock arrival at the block's port registers at each corner, as sign-off measures
-them, not from the ``clk`` pin. The neighbours' clocks must therefore arrive matched to the block's insertion delay.
-Their registers that talk to the block must be clocked at the block's mean register arrival, which the block's
-Liberty view gives at each corner.
+The budgets count from the mean clock arrival at the top's own registers (866 flops, SRAMs and partitions left out),
+not from the ``clk`` pin. Sign-off sets the port delays against the top register nearest that mean, with its early
+and late arrival, and the flat timing script does the same. The insertion delay to the latest register is not this
+reference, because it takes the late arrival of the latest register, which lies in a partition.
 
-Measured from the pin instead, the stream output would leave only 8.695 - 4.3 = 4.40 ns for insertion, clock to
-output and the wire to the east edge, and an insertion near the 5.1 ns limit would fail it on its own. The project's
-flat timing script therefore also reports the stream ports from the ``clk`` pin, so that both views are seen.
+Clock latency at the stream ports
+---------------------------------
+
+The channelizer's and the decoder's registers that launch to or capture from the stream ports must be clocked at the
+mean latency of the top's registers in the table above, measured from the ``clk`` pin at each corner. A register
+clocked later than that by t delays its data into the block by t, which comes out of the block's input setup slack,
+and moves its capture of the block's output by t, which comes out of the output hold slack. A register clocked early
+by t takes t from the input hold slack and the output setup slack. The allowed error is therefore the smaller of the
+two slacks on each side, provided that the neighbour meets its own side of the budgets (clock to output and wire
+within the input delay, wire and setup within the output delay).
+
+The port slacks from flat timing, with the ports against that reference (clock uncertainty included):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 14 14 14 14
+
+   * - Corner
+     - Ports
+     - Setup, in
+     - Hold, in
+     - Setup, out
+     - Hold, out
+   * - slow
+     - ``s_axis_*``
+     - 0.125 ns
+     - 0.432 ns
+     - 3.322 ns
+     - 1.272 ns
+   * - slow
+     - ``m_axis_*``
+     - 0.512 ns
+     - 0.666 ns
+     - 1.846 ns
+     - 0.512 ns
+   * - typical
+     - ``s_axis_*``
+     - 1.925 ns
+     - 0.226 ns
+     - 3.909 ns
+     - 0.775 ns
+   * - typical
+     - ``m_axis_*``
+     - 1.846 ns
+     - 0.387 ns
+     - 2.568 ns
+     - 0.298 ns
+   * - fast
+     - ``s_axis_*``
+     - 2.930 ns
+     - 0.107 ns
+     - 4.256 ns
+     - 0.509 ns
+   * - fast
+     - ``m_axis_*``
+     - 2.629 ns
+     - 0.236 ns
+     - 3.013 ns
+     - 0.176 ns
+
+The allowed error of the neighbours' register clock against the reference follows from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Channelizer early
+     - Channelizer late
+     - Decoder early
+     - Decoder late
+   * - slow
+     - 0.432 ns
+     - 0.125 ns
+     - 0.666 ns
+     - 0.512 ns
+   * - typical
+     - 0.226 ns
+     - 0.775 ns
+     - 0.387 ns
+     - 0.298 ns
+   * - fast
+     - 0.107 ns
+     - 0.509 ns
+     - 0.236 ns
+     - 0.176 ns
+
+Note that these allowances are the margins of the second pass layouts and change with each layout. The figures
+against an ideal ``clk`` edge at the port are reported by the flat timing script for information only. There the
+stream budgets do not hold, because the whole insertion delay falls on them: at the slow corner the outputs miss
+setup by 2.064 ns (``m_axis_*``) and 0.587 ns (``s_axis_tready``), and the inputs miss hold by 3.104 ns
+(``s_axis_*``) and 2.871 ns (``m_axis_tready``).
 
 Resets
 ------
@@ -103,10 +213,29 @@ bytes, and the register map is in the interface specification.
 Scan
 ----
 
-The block has 8 full-scan chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``, and each chain runs
-through the top's segment and then ``u_part0`` to ``u_part3``. In shift, ``scan_en`` and ``test_mode`` are 1 and both
-clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers and opens the clock gates, and it must be tied
-to 0 in function. Chain lengths are pending until the chains are stitched.
+The block has 8 full-scan chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. Chain i runs from
+``scan_in[i]`` through ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, then through the top's own segment to
+``scan_out[i]``. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses
+the reset synchronizers and opens the clock gates, and it must be tied to 0 in function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Chains
+     - Clock
+     - Flops in each partition
+     - Flops in the chain
+   * - 0 to 6
+     - ``clk``
+     - 834
+     - 3,459 or 3,460
+   * - 7
+     - ``ring_clk``
+     - 252
+     - 1,245
+
+The lengths are from the scan shift simulation on the second pass netlists.
 
 Power
 -----

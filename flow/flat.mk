@@ -31,9 +31,13 @@ flat-timing: $(FLAT_INPUTS) flow/lib/flat_timing.tcl
 	grep -hE '^(flat|PASS|FAIL):' $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner).log) > $(FLAT_DIR)/summary.txt; \
 	exit $$status
 
-# With the tap spread limit at 1 ps the run must fail on that target; this target passes only when it does.
+# With the tap spread limit at 1 ps and 1 ns of slack asked at the stream ports, the run must fail on both targets;
+# this target passes only when it does.
 flat-timing-fails: $(FLAT_INPUTS) flow/lib/flat_timing.tcl
 	$(check_flat_inputs)
 	mkdir -p $(FLAT_DIR)/fails
-	! CORNER=typ FLAT_LIMIT_TAP_SPREAD=0.001 FLAT_DIR=$(FLAT_DIR)/fails $(FLAT_SESSION) > $(FLAT_DIR)/fails/typ.log 2>&1
+	! CORNER=typ FLAT_LIMIT_TAP_SPREAD=0.001 FLAT_LIMIT_PORT_SLACK=1.0 FLAT_DIR=$(FLAT_DIR)/fails $(FLAT_SESSION) \
+	  > $(FLAT_DIR)/fails/typ.log 2>&1
 	grep -E '^FAIL: typ tap spread [0-9.]+ ns > 0.001 ns' $(FLAT_DIR)/fails/typ.log
+	grep -E '^FAIL: typ (s|m)_axis (in|out) ports from the top register mean latency \([0-9.]+ ns\): setup -?[0-9.]+ ns' \
+	  $(FLAT_DIR)/fails/typ.log

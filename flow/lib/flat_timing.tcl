@@ -64,14 +64,15 @@ if {[llength $failures]} { finish }
 set sdc_file [dict get $inputs FLAT_SDC]
 
 # LIMITS
-# ns; each can be set from the environment, for example FLAT_LIMIT_TAP_SPREAD
+# ns; each can be set from the environment, for example FLAT_LIMIT_TAP_SPREAD. The port slack is a minimum.
 set limits [dict create \
     tap_spread 0.150 \
     insertion 5.1 \
     level_skew 0.5 \
     block_skew 0.8 \
     mean_latency 0.15 \
-    latency_window 0.65]
+    latency_window 0.65 \
+    port_slack 0.0]
 dict for {name value} $limits {
     set variable FLAT_LIMIT_[string toupper $name]
     if {[info exists ::env($variable)]} {
@@ -159,8 +160,9 @@ if {[llength $unannotated] || [llength $partial]} {
 
 # CONSTRAINTS
 # The top's SDC is read on the flat design. The partition's SDC holds port budgets, which give way here to the
-# real paths, and the same clock-crossing exceptions as the top's. Note that the top's port budgets now count
-# from the mean arrival over the registers of both levels. Any set_max_transition is recorded as it is read.
+# real paths, and the same clock-crossing exceptions as the top's. Read on the flat design, the top's at_mean_arrival
+# averages over the registers of both levels, so the stream port delays are set again below from the top's own
+# registers. Any set_max_transition is recorded as it is read.
 set ::clock_tree_built 1
 set slew_limits {}
 rename set_max_transition sdc_set_max_transition
@@ -309,6 +311,81 @@ foreach entry [lsort -index 0 $srams] {
         [lindex $entry 3]]
 }
 
+# PORT REFERENCE
+# The stream budgets count from the mean clock arrival at the top's own registers, the reference that sign-off takes
+# at the top. As sign-off does, the delays are set against the clock pin of the top register nearest that mean, so
+# the early and late arrivals at that pin apply, and every slack judged below, the flat setup and hold included,
+# sees the ports against that reference.
+set top_flops [dict get $flops top]
+set port_latency [mean $top_flops 1]
+set reference [lindex [lsort -real -index 0 [lmap entry $top_flops {
+    list [expr {abs([lindex $entry 1] - $port_latency)}] {*}$entry
+}]] 0]
+note [format "flat: %s top register mean latency from clk pin %.3f ns (%d flops)" $corner $port_latency \
+    [llength $top_flops]]
+note [format "flat: %s port reference %s, %.3f ns from clk pin" $corner [lindex $reference 1] [lindex $reference 2]]
+
+set stream_interfaces {
+    s_axis {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*} s_axis_tready 3.5
+    m_axis m_axis_tready {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser*} 4.3
+}
+
+proc set_stream_delays {reference} {
+    foreach {interface inputs outputs budget} $::stream_interfaces {
+        set_input_delay -clock clk {*}$reference -max $budget [get_ports $inputs]
+        set_input_delay -clock clk {*}$reference -min 0.0 [get_ports $inputs]
+        set_output_delay -clock clk {*}$reference -max $budget [get_ports $outputs]
+        set_output_delay -clock clk {*}$reference -min 0.0 [get_ports $outputs]
+    }
+}
+
+# {interface direction budget setup hold} for each side of each interface; a side without a path has no entry
+proc stream_slacks {} {
+    global report
+    set found {}
+    foreach {interface inputs outputs budget} $::stream_interfaces {
+        foreach {direction ports option} [list in $inputs -from out $outputs -to] {
+            set slacks {}
+            foreach delay {max min} {
+                set ends [find_timing_paths $option [get_ports $ports] -path_delay $delay -group_path_count 1 \
+                    -sort_by_slack]
+                if {![llength $ends]} {
+                    fail "no $delay path on the $interface $direction ports"
+                    continue
+                }
+                lappend slacks [get_property [lindex $ends 0] slack]
+                report_checks $option [get_ports $ports] -path_delay $delay -format full_clock_expanded -digits 3 \
+                    >> $report
+            }
+            if {[llength $slacks] == 2} {
+                lappend found [list $interface $direction $budget {*}$slacks]
+            }
+        }
+    }
+    return $found
+}
+
+set reference_pin [get_pins -quiet [lindex $reference 1]]
+if {[llength $reference_pin] != 1} {
+    fail "port reference [lindex $reference 1] not found"
+    finish
+}
+set_stream_delays [list -reference_pin $reference_pin]
+set stream [open $report a]
+puts $stream "\nStream ports from the top register mean latency, at [lindex $reference 1]"
+close $stream
+foreach entry [stream_slacks] {
+    lassign $entry interface direction budget setup hold
+    set figure [format "%s %s ports from the top register mean latency (%.1f ns): setup %.3f ns, hold %.3f ns" \
+        $interface $direction $budget $setup $hold]
+    note "flat: $corner $figure"
+    if {$setup >= [dict get $limits port_slack] && $hold >= [dict get $limits port_slack]} {
+        note "PASS: $corner $figure"
+    } else {
+        fail $figure
+    }
+}
+
 # CLOCK SLEW
 # A limit on a clock's path, or on the whole design, is checked at every pin of that clock's network: buffers,
 # gates and register clock pins. Port and pin limits are left to sign-off.
@@ -420,36 +497,15 @@ report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -fields {slew cap} -digits 3 >> $report
 
 # STREAM PORTS AGAINST THE CLOCK PIN
-# The SDC counts the stream budgets from the mean register arrival. They are timed here once more from an ideal
-# clk edge at the port, as the neighbouring blocks see it. This replaces the SDC's delays on these ports, so it
-# comes after every other report.
-set stream_interfaces {
-    s_axis {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*} s_axis_tready 3.5
-    m_axis m_axis_tready {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser*} 4.3
-}
-foreach {interface inputs outputs budget} $stream_interfaces {
-    set_input_delay -clock clk -max $budget [get_ports $inputs]
-    set_input_delay -clock clk -min 0.0 [get_ports $inputs]
-    set_output_delay -clock clk -max $budget [get_ports $outputs]
-    set_output_delay -clock clk -min 0.0 [get_ports $outputs]
-}
-foreach {interface inputs outputs budget} $stream_interfaces {
-    foreach {direction ports option} [list in $inputs -from out $outputs -to] {
-        set slacks {}
-        foreach delay {max min} {
-            set ends [find_timing_paths $option [get_ports $ports] -path_delay $delay -group_path_count 1 -sort_by_slack]
-            if {![llength $ends]} {
-                fail "no $delay path on the $interface $direction ports"
-                continue
-            }
-            lappend slacks [get_property [lindex $ends 0] slack]
-            report_checks $option [get_ports $ports] -path_delay $delay -format full_clock_expanded -digits 3 >> $report
-        }
-        if {[llength $slacks] == 2} {
-            note [format "flat: %s %s %s ports against the clk pin (%.1f ns): setup %.3f ns, hold %.3f ns" \
-                $corner $interface $direction $budget {*}$slacks]
-        }
-    }
+# For information only: the same budgets from an ideal clk edge at the port, with no clock latency at all.
+set_stream_delays {}
+set stream [open $report a]
+puts $stream "\nStream ports against the clk pin (information)"
+close $stream
+foreach entry [stream_slacks] {
+    lassign $entry interface direction budget setup hold
+    note [format "flat: %s %s %s ports against the clk pin (%.1f ns): setup %.3f ns, hold %.3f ns (information)" \
+        $corner $interface $direction $budget $setup $hold]
 }
 
 finish
