@@ -321,7 +321,7 @@ include flow/flat.mk
 # partition's verdict on the same GDS. Every part runs and leaves its exit status; the target fails if any failed.
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_RECORD ?= --record
-OWN_CHECKS := scan-sim four-state flat-timing check-tm2-spacing check-floorplan check-kept-registers
+OWN_CHECKS := scan-sim four-state flat-timing check-tm2-spacing check-floorplan check-kept-registers check-hold-buffers
 .PHONY: signoff signoff-parts signoff-demod_part signoff-neiva_demod signoff-own-checks own-checks own-checks-fail
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
@@ -352,4 +352,4 @@ own-checks: $(OWN_CHECKS)
 
 # Each own check refuses a bad input.
 own-checks-fail: scan-sim-fails four-state-fails flat-timing-fails check-tm2-spacing-fails check-floorplan-fails \
-  check-kept-registers-fails equiv-rtl-fails
+  check-kept-registers-fails equiv-rtl-fails check-hold-buffers-fails

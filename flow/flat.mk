@@ -8,6 +8,7 @@ PARTITION_VIEWS ?= $(BUILD_DIR)/demod_part/views
 
 FLAT_DIR := $(BUILD_DIR)/flat
 FLAT_CORNERS := slow fast typ
+FLAT_MODES := func shift
 FLAT_INPUTS := $(BUILD_DIR)/neiva_demod/final.v $(BUILD_DIR)/neiva_demod/final.spef \
   $(BUILD_DIR)/demod_part/final.v $(BUILD_DIR)/demod_part/final.spef
 FLAT_SESSION = BLOCK=neiva_demod BUILD_DIR=$(BUILD_DIR) PARTITION_VIEWS=$(PARTITION_VIEWS) $(STA) flow/lib/flat_timing.tcl
@@ -23,12 +24,14 @@ flat-timing: $(FLAT_INPUTS) flow/lib/flat_timing.tcl
 	$(check_flat_inputs)
 	mkdir -p $(FLAT_DIR)
 	status=0; \
-	for corner in $(FLAT_CORNERS); do \
-	  log=$(FLAT_DIR)/$$corner.log; \
-	  CORNER=$$corner $(FLAT_SESSION) > $$log 2>&1 || { status=1; grep -q '^FAIL:' $$log || tail -n 20 $$log; }; \
-	  grep -E '^(flat|PASS|FAIL):' $$log; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_DIR)/$$corner$$([ $$mode = func ] || echo _$$mode).log; \
+	    MODE=$$mode CORNER=$$corner $(FLAT_SESSION) > $$log 2>&1 || { status=1; grep -q '^FAIL:' $$log || tail -n 20 $$log; }; \
+	    grep -E '^(flat|PASS|FAIL):' $$log || { status=1; echo "FAIL: $$corner $$mode: no result in $$log"; }; \
+	  done; \
 	done; \
-	grep -hE '^(flat|PASS|FAIL):' $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner).log) > $(FLAT_DIR)/summary.txt; \
+	grep -hE '^(flat|PASS|FAIL):' $(FLAT_DIR)/*.log > $(FLAT_DIR)/summary.txt; \
 	exit $$status
 
 # With the tap spread limit at 1 ps and 1 ns of slack asked at the stream ports, the run must fail on both targets;

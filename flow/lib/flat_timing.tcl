@@ -4,13 +4,24 @@ if {[info commands set_thread_count] eq ""} {
 }
 source flow/lib/common.tcl
 
+# Mode shift reads the top's shift constraints and reports under "CORNER shift".
+set mode func
+if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+if {$mode ni {func shift}} { error "flat timing: unknown mode $mode" }
 set corner $::env(CORNER)
+set report_name $corner
+set label $corner
+if {$mode ne "func"} {
+    set label "$corner $mode"
+    set sdc_file constraints/$block/$mode.sdc
+    set report_name ${corner}_$mode
+}
 set flat_dir $::env(BUILD_DIR)/flat
 if {[info exists ::env(FLAT_DIR)]} {
     set flat_dir $::env(FLAT_DIR)
 }
 file mkdir $flat_dir
-set report $flat_dir/$corner.rpt
+set report $flat_dir/$report_name.rpt
 close [open $report w]
 set failures {}
 
@@ -23,17 +34,17 @@ proc note {line} {
 }
 
 proc fail {what} {
-    global corner failures
-    note "FAIL: $corner $what"
+    global label failures
+    note "FAIL: $label $what"
     lappend failures $what
 }
 
 proc judge {name value limit} {
-    global corner failures
+    global label failures
     if {$value <= $limit} {
-        note [format "PASS: %s %s %.3f ns <= %.3f ns" $corner $name $value $limit]
+        note [format "PASS: %s %s %.3f ns <= %.3f ns" $label $name $value $limit]
     } else {
-        note [format "FAIL: %s %s %.3f ns > %.3f ns" $corner $name $value $limit]
+        note [format "FAIL: %s %s %.3f ns > %.3f ns" $label $name $value $limit]
         lappend failures $name
     }
 }
@@ -58,7 +69,7 @@ dict for {variable path} $inputs {
     if {![file readable $path]} {
         fail "input $path is missing"
     }
-    note "flat: $corner input $path"
+    note "flat: $label input $path"
 }
 if {[llength $failures]} { finish }
 set sdc_file [dict get $inputs FLAT_SDC]
@@ -148,7 +159,7 @@ if {[dict size $counts] != 2 || [dict get $counts unannotated] != [llength $unan
     fail "parasitics: cannot read the annotation report"
 }
 note [format "flat: %s parasitics: %d unannotated drivers, %d partially annotated, %d drivers without a load" \
-    $corner [llength $unannotated] [llength $partial] $floating]
+    $label [llength $unannotated] [llength $partial] $floating]
 set stream [open $report a]
 foreach {title names} [list "Unannotated drivers" $unannotated "Partially annotated drivers" $partial] {
     if {[llength $names]} { puts $stream "$title\n  [join $names "\n  "]" }
@@ -174,7 +185,7 @@ read_constraints
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
 
-set partition_sdc constraints/$partition/func.sdc
+set partition_sdc constraints/$partition/$mode.sdc
 set stream [open $partition_sdc]
 set partition_constraints [read $stream]
 close $stream
@@ -271,26 +282,26 @@ proc extreme {entries index order} {
 
 set tap_values [dict values $taps]
 set tap_spread [expr {[tcl::mathfunc::max {*}$tap_values] - [tcl::mathfunc::min {*}$tap_values]}]
-note "flat: $corner taps [join [lmap {name value} $taps {format "%s %.3f ns" $name $value}] {, }]"
-note [format "flat: %s tap spread %.3f ns" $corner $tap_spread]
+note "flat: $label taps [join [lmap {name value} $taps {format "%s %.3f ns" $name $value}] {, }]"
+note [format "flat: %s tap spread %.3f ns" $label $tap_spread]
 judge "tap spread" $tap_spread [dict get $limits tap_spread]
 
 set all_flops [concat {*}[dict values $flops]]
 set latest [extreme $all_flops 2 -decreasing]
-note [format "flat: %s insertion delay %.3f ns late, at %s" $corner [lindex $latest 2] [lindex $latest 0]]
+note [format "flat: %s insertion delay %.3f ns late, at %s" $label [lindex $latest 2] [lindex $latest 0]]
 judge "insertion delay" [lindex $latest 2] [dict get $limits insertion]
 
 dict for {level entries} $flops {
     set earliest [extreme $entries 1 -increasing]
     set latest [extreme $entries 1 -decreasing]
     note [format "flat: %s %s %d flops, arrival %.3f to %.3f ns, mean %.3f ns, below the tap %.3f ns mean, skew %.3f ns" \
-        $corner $level [llength $entries] [lindex $earliest 1] [lindex $latest 1] [mean $entries 1] \
+        $label $level [llength $entries] [lindex $earliest 1] [lindex $latest 1] [mean $entries 1] \
         [mean $entries 3] [spread $entries 1]]
     judge "skew in $level" [spread $entries 1] [dict get $limits level_skew]
 }
 
 set block_skew [spread $all_flops 1]
-note [format "flat: %s block skew %.3f ns over %d flops" $corner $block_skew [llength $all_flops]]
+note [format "flat: %s block skew %.3f ns over %d flops" $label $block_skew [llength $all_flops]]
 judge "block skew" $block_skew [dict get $limits block_skew]
 
 set partition_flops [concat {*}[lmap instance $partitions {dict get $flops $instance}]]
@@ -298,20 +309,21 @@ set top_latency [mean [dict get $flops top] 3]
 set partition_latency [mean $partition_flops 3]
 set latency_difference [expr {abs($top_latency - $partition_latency)}]
 note [format "flat: %s mean latency below the taps: top %.3f ns, partitions %.3f ns, difference %.3f ns" \
-    $corner $top_latency $partition_latency $latency_difference]
+    $label $top_latency $partition_latency $latency_difference]
 judge "mean latency difference" $latency_difference [dict get $limits mean_latency]
 
 set window [spread $all_flops 3]
-note [format "flat: %s latency window %.3f ns, from %s to %s" $corner $window \
+note [format "flat: %s latency window %.3f ns, from %s to %s" $label $window \
     [lindex [extreme $all_flops 3 -increasing] 0] [lindex [extreme $all_flops 3 -decreasing] 0]]
 judge "latency window" $window [dict get $limits latency_window]
 
 foreach entry [lsort -index 0 $srams] {
-    note [format "flat: %s sram %s arrival %.3f ns, %.3f ns below its tap" $corner {*}[lrange $entry 0 1] \
+    note [format "flat: %s sram %s arrival %.3f ns, %.3f ns below its tap" $label {*}[lrange $entry 0 1] \
         [lindex $entry 3]]
 }
 
 # PORT REFERENCE
+# The stream budgets are mode func's; in mode shift the SDC's own port delays stand.
 # The stream budgets count from the mean clock arrival at the top's own registers, the reference that sign-off takes
 # at the top. As sign-off does, the delays are set against the clock pin of the top register nearest that mean, so
 # the early and late arrivals at that pin apply, and every slack judged below, the flat setup and hold included,
@@ -321,9 +333,9 @@ set port_latency [mean $top_flops 1]
 set reference [lindex [lsort -real -index 0 [lmap entry $top_flops {
     list [expr {abs([lindex $entry 1] - $port_latency)}] {*}$entry
 }]] 0]
-note [format "flat: %s top register mean latency from clk pin %.3f ns (%d flops)" $corner $port_latency \
+note [format "flat: %s top register mean latency from clk pin %.3f ns (%d flops)" $label $port_latency \
     [llength $top_flops]]
-note [format "flat: %s port reference %s, %.3f ns from clk pin" $corner [lindex $reference 1] [lindex $reference 2]]
+note [format "flat: %s port reference %s, %.3f ns from clk pin" $label [lindex $reference 1] [lindex $reference 2]]
 
 set stream_interfaces {
     s_axis {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*} s_axis_tready 3.5
@@ -370,6 +382,7 @@ if {[llength $reference_pin] != 1} {
     fail "port reference [lindex $reference 1] not found"
     finish
 }
+if {$mode eq "func"} {
 set_stream_delays [list -reference_pin $reference_pin]
 set stream [open $report a]
 puts $stream "\nStream ports from the top register mean latency, at [lindex $reference 1]"
@@ -378,12 +391,13 @@ foreach entry [stream_slacks] {
     lassign $entry interface direction budget setup hold
     set figure [format "%s %s ports from the top register mean latency (%.1f ns): setup %.3f ns, hold %.3f ns" \
         $interface $direction $budget $setup $hold]
-    note "flat: $corner $figure"
+    note "flat: $label $figure"
     if {$setup >= [dict get $limits port_slack] && $hold >= [dict get $limits port_slack]} {
-        note "PASS: $corner $figure"
+        note "PASS: $label $figure"
     } else {
         fail $figure
     }
+}
 }
 
 # CLOCK SLEW
@@ -410,7 +424,7 @@ foreach call $slew_limits {
     }
 }
 if {![dict size $limited_clocks]} {
-    note "flat: $corner clock-path slew is not limited by the SDC"
+    note "flat: $label clock-path slew is not limited by the SDC"
 } else {
     set checked 0
     set over {}
@@ -433,17 +447,17 @@ if {![dict size $limited_clocks]} {
             lappend over [list $slew [format "%s %.3f ns > %.3f ns" [get_full_name $pin] $slew $limit]]
         }
     }
-    note [format "flat: %s clock slew at %d pins, worst %.3f ns, %d over the limit" $corner $checked $worst \
+    note [format "flat: %s clock slew at %d pins, worst %.3f ns, %d over the limit" $label $checked $worst \
         [llength $over]]
     foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
-        note "flat: $corner clock slew [lindex $entry 1]"
+        note "flat: $label clock slew [lindex $entry 1]"
     }
     if {!$checked} {
         fail "clock slew: the SDC sets a limit, and no clock pin is under it"
     } elseif {[llength $over]} {
         fail "clock slew over the limit at [llength $over] pins"
     } else {
-        note "PASS: $corner clock slew [format %.3f $worst] ns"
+        note "PASS: $label clock slew [format %.3f $worst] ns"
     }
 }
 
@@ -461,7 +475,7 @@ foreach group [sta::path_group_names] {
             lappend slacks none
         }
     }
-    note "flat: $corner group $group setup [lindex $slacks 0], hold [lindex $slacks 1]"
+    note "flat: $label group $group setup [lindex $slacks 0], hold [lindex $slacks 1]"
 }
 foreach {delay check} {max setup min hold} {
     set slacks [dict get $worst_slack $delay]
@@ -470,9 +484,9 @@ foreach {delay check} {max setup min hold} {
         continue
     }
     set slack [tcl::mathfunc::min {*}$slacks]
-    note [format "flat: %s worst %s slack %.3f ns" $corner $check $slack]
+    note [format "flat: %s worst %s slack %.3f ns" $label $check $slack]
     if {$slack >= 0.0} {
-        note [format "PASS: %s flat %s slack %.3f ns" $corner $check $slack]
+        note [format "PASS: %s flat %s slack %.3f ns" $label $check $slack]
     } else {
         fail [format "flat %s slack %.3f ns" $check $slack]
     }
@@ -498,6 +512,7 @@ report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -f
 
 # STREAM PORTS AGAINST THE CLOCK PIN
 # For information only: the same budgets from an ideal clk edge at the port, with no clock latency at all.
+if {$mode ne "func"} { finish }
 set_stream_delays {}
 set stream [open $report a]
 puts $stream "\nStream ports against the clk pin (information)"
@@ -505,7 +520,7 @@ close $stream
 foreach entry [stream_slacks] {
     lassign $entry interface direction budget setup hold
     note [format "flat: %s %s %s ports against the clk pin (%.1f ns): setup %.3f ns, hold %.3f ns (information)" \
-        $corner $interface $direction $budget $setup $hold]
+        $label $interface $direction $budget $setup $hold]
 }
 
 finish
