@@ -44,6 +44,10 @@ endef
 # missed the period by 4 ns, so the top keeps each enable multiplexer as a cell in front of its flop.
 ENABLE_MUXES_neiva_demod := 1
 
+# The SRAM whose output registers the placement picture shows.
+SRAM_PICTURE_demod_part := u_bm.u_mem
+SRAM_PICTURE_neiva_demod := u_cand.u_mem
+
 # STAGES
 # $(call stages,LEVEL,MACROS,BLACK_BOXES,EXTRA_LINK_INPUTS)
 define stages
@@ -103,6 +107,16 @@ $(BUILD_DIR)/$(1)/final.png: $(BUILD_DIR)/$(1)/final.odb flow/lib/layout_def.tcl
 	klayout -zz -r scripts/layout_image.py -rd def=$(BUILD_DIR)/$(1)/final.picture.def \
 	  -rd lefs="$$$$(cat $(BUILD_DIR)/$(1)/final.lefs)" -rd png=$$@ -rd width=1000 > $(BUILD_DIR)/$(1)/layout_image.log 2>&1
 	rm -f $(BUILD_DIR)/$(1)/final.picture.def
+
+# Picture of the first SRAM's output registers after placement, in red.
+$(BUILD_DIR)/$(1)/sram_registers.png: $(BUILD_DIR)/$(1)/5_place.odb flow/lib/sram_registers.tcl scripts/layout_image.py
+	BLOCK=$(1) STAGE=5_place SRAM=$(SRAM_PICTURE_$(1)) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/sram_registers.tcl \
+	  > $(BUILD_DIR)/$(1)/sram_registers.log 2>&1
+	klayout -zz -r scripts/layout_image.py -rd def=$(BUILD_DIR)/$(1)/5_place.picture.def \
+	  -rd lefs="$$$$(cat $(BUILD_DIR)/$(1)/5_place.lefs)" -rd png=$$@ -rd width=1000 \
+	  -rd highlight=$(BUILD_DIR)/$(1)/sram_registers.boxes -rd window="$$$$(cat $(BUILD_DIR)/$(1)/sram_registers.window)" \
+	  > $(BUILD_DIR)/$(1)/layout_image.log 2>&1
+	rm -f $(BUILD_DIR)/$(1)/5_place.picture.def
 
 .PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) timing-$(1) image-$(1)
 synth-$(1): $(BUILD_DIR)/$(1)/1_synth.odb

@@ -1,4 +1,5 @@
 # Run as: klayout -zz -r scripts/layout_image.py -rd def=DEF -rd lefs="LEF ..." -rd png=PNG [-rd width=1000]
+#   [-rd highlight=FILE] [-rd window="X0 Y0 X1 Y1"]; FILE lists boxes in um, one "X0 Y0 X1 Y1" a line.
 import os
 import sys
 
@@ -43,11 +44,31 @@ while not iterator.at_end():
     view.set_layer_properties(iterator, layer)
     iterator.next()
 
+# HIGHLIGHT
+# Boxes from a file are drawn filled in red on a layer of their own, above the layout.
+if "highlight" in globals():
+    layout = view.cellview(0).layout()
+    top = layout.top_cell()
+    marker = layout.layer(pya.LayerInfo(1000, 0, "highlight"))
+    with open(highlight) as stream:
+        for line in stream:
+            if line.strip():
+                x0, y0, x1, y1 = (float(value) for value in line.split())
+                top.shapes(marker).insert(pya.DBox(x0, y0, x1, y1))
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@1"
+    properties.fill_color = 0xE02020
+    properties.frame_color = 0xE02020
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+
 # IMAGE
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 box = view.cellview(0).layout().top_cell().dbbox()
+if "window" in globals():
+    box = pya.DBox(*(float(value) for value in window.split()))
 view.zoom_box(box)
 height_px = max(1, int(round(width_px * box.height() / box.width())))
 view.save_image(os.path.abspath(png), width_px, height_px)
