@@ -103,10 +103,38 @@ bytes, and the register map is in the interface specification.
 Scan
 ----
 
-The block has 8 full-scan chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``, and each chain runs
-through the top's segment and then ``u_part0`` to ``u_part3``. In shift, ``scan_en`` and ``test_mode`` are 1 and both
-clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers and opens the clock gates, and it must be tied
-to 0 in function. Chain lengths are pending until the chains are stitched.
+The block has 8 full-scan chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. Chain i enters at
+``scan_in[i]``, passes ``u_part0`` to ``u_part3`` in that order and ends with the top's own segment at
+``scan_out[i]``. The links between the partitions are in the top's RTL, so scan insertion adds only the top's segment,
+which starts at the ``scan_out`` pin of ``u_part3``. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run
+at 25 MHz. ``test_mode`` bypasses the reset synchronizers and opens the clock gates, and it must be tied to 0 in
+function.
+
+.. list-table:: Chain lengths in flops
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Each partition
+     - Top segment
+     - Length
+   * - 0 and 3
+     - ``clk``
+     - 834
+     - 123
+     - 3,459
+   * - 1, 2, 4, 5 and 6
+     - ``clk``
+     - 834
+     - 124
+     - 3,460
+   * - 7
+     - ``ring_clk``
+     - 252
+     - 237
+     - 1,245
+
+After ``length`` shift cycles, ``scan_out[i]`` shows the bit that entered at ``scan_in[i]``, with no inversion.
 
 Power
 -----

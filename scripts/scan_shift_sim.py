@@ -8,6 +8,7 @@ import time
 
 PORT_PATTERN = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;\s*$")
 CHAIN_PATTERN = re.compile(r"^scan: chain (\d+), (\d+) flops, clock (\S+)$")
+PATH_PATTERN = re.compile(r"^scan path: chain (\d+), (.*)$")
 CHAIN_COUNT = 8
 RING_CHAIN = 7
 PERIOD_NS = 40
@@ -52,6 +53,37 @@ def read_segments(place_log):
     if sorted(segments) != list(range(CHAIN_COUNT)):
         fail(f"{place_log} reports chains {sorted(segments)}, not 0 to {CHAIN_COUNT - 1}")
     return segments
+
+
+# CHAIN ORDER
+# The partitions are linked in the RTL in the order that the level's setup lists them, and the level's own segment
+# follows the last one.
+def read_partition_order(level):
+    setup = need(f"flow/{level}/setup.tcl")
+    for line in open(setup):
+        match = re.match(r"^set scan_partitions \{([^}]*)\}", line)
+        if match:
+            return match[1].split()
+    fail(f"no scan_partitions in {setup}")
+
+
+def check_paths(level, log, segments):
+    expected = {index: [*read_partition_order(level), str(length)] for index, length in segments.items()}
+    found = {}
+    for line in open(need(log)):
+        if not line.startswith("scan path:"):
+            continue
+        match = PATH_PATTERN.match(line.strip())
+        if not match:
+            fail(f"{level}: {line.strip()}")
+        found[int(match[1])] = match[2].split()
+    for index in sorted(expected):
+        path = found.get(index)
+        if path is None:
+            fail(f"{level}: no path traced for chain {index} in {log}")
+        if path != expected[index]:
+            fail(f"{level}: chain {index} runs through {' '.join(path)}, not {' '.join(expected[index])}")
+        print(f"{level}: SCAN PATH {index}: scan_in {' '.join(path)} scan_out", flush=True)
 
 
 # NETLIST
@@ -235,15 +267,17 @@ SRAMS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "
          "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 
 
-def write_netlist(level, root, env):
+def write_netlist(level, root, env, segments):
     work = os.path.join(root, level)
     os.makedirs(work, exist_ok=True)
     netlist = os.path.join(work, f"{level}.v")
     need(f"{env['BUILD_DIR']}/{level}/{env['SCAN_STAGE']}.odb")
     if os.path.exists(netlist):
         os.remove(netlist)
-    run(["openroad", "-exit", "-no_init", "-threads", "4", "scripts/scan_shift_sim.tcl"],
-        os.path.join(work, f"netlist_{level}.log"), dict(env, BLOCK=level, NETLIST=netlist))
+    log = os.path.join(work, f"netlist_{level}.log")
+    run(["openroad", "-exit", "-no_init", "-threads", "4", "scripts/scan_shift_sim.tcl"], log,
+        dict(env, BLOCK=level, NETLIST=netlist))
+    check_paths(level, log, segments)
     return need(netlist)
 
 
@@ -270,10 +304,10 @@ def main():
         work = os.path.join(root, level)
         os.makedirs(work, exist_ok=True)
 
-        # Lengths: the level's own segment, then every partition instance's whole chain.
+        # Lengths: every partition instance's whole chain, then the level's own segment.
         segments = read_segments(f"{env['BUILD_DIR']}/{level}/5_place.log")
         if level not in netlists:
-            netlists[level] = write_netlist(level, root, env)
+            netlists[level] = write_netlist(level, root, env, segments)
         counts = count_instances(netlists[level], level)
         flops = sum(number for cell, number in counts.items() if cell.startswith(SCAN_FLOP))
         if flops != sum(segments.values()):
@@ -284,7 +318,7 @@ def main():
         if partitions:
             partition_segments = read_segments(f"{env['BUILD_DIR']}/{arguments.partition}/5_place.log")
             if arguments.partition not in netlists:
-                netlists[arguments.partition] = write_netlist(arguments.partition, root, env)
+                netlists[arguments.partition] = write_netlist(arguments.partition, root, env, partition_segments)
             designs.append(netlists[arguments.partition])
             for index in lengths:
                 lengths[index] += partitions * partition_segments[index]

@@ -67,6 +67,35 @@ proc chain_order {flops} {
     return $order
 }
 
+# Order of a segment that starts at a pin: each next flop is the nearest one left.
+proc path_from {pin flops} {
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set left {}
+    foreach inst $flops {
+        lappend left [list $inst {*}[centre $inst]]
+    }
+    set order {}
+    while {[llength $left]} {
+        set nearest 0
+        set shortest -1
+        set position 0
+        foreach item $left {
+            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$shortest < 0 || $distance < $shortest} {
+                set shortest $distance
+                set nearest $position
+            }
+            incr position
+        }
+        lassign [lindex $left $nearest] inst x y
+        lappend order $inst
+        set left [lreplace $left $nearest $nearest]
+    }
+    return $order
+}
+
 # A chain must not end on a synchronizer's first stage, so the last flop that is none moves to the end.
 proc fix_chain_end {order roots} {
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
@@ -87,11 +116,36 @@ proc port_net {name} {
     return $bterm
 }
 
+# At a level with partitions the RTL links scan_in through every partition, so the level's own segment starts at
+# the last partition's scan_out pin. Where that pin is still on the port's net, it moves to a net of its own.
+proc segment_source {index} {
+    global scan_partitions
+    set chip_block [ord::get_db_block]
+    if {![llength $scan_partitions]} {
+        return [port_net "scan_in\[$index\]"]
+    }
+    set name [lindex $scan_partitions end]
+    set partition [$chip_block findInst $name]
+    if {$partition eq "NULL"} {
+        error "scan: no partition $name"
+    }
+    set pin [$partition findITerm "scan_out\[$index\]"]
+    if {$pin eq "NULL"} {
+        error "scan: $name has no scan_out\[$index\]"
+    }
+    set net [$pin getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        $pin disconnect
+        $pin connect [odb::dbNet_create $chip_block "scan_${name}_out_$index"]
+    }
+    return $pin
+}
+
 proc stitch_chain {index order} {
+    global scan_partitions
     set chip_block [ord::get_db_block]
 
-    set scan_in [port_net "scan_in\[$index\]"]
-    set previous [$scan_in getNet]
+    set previous [[segment_source $index] getNet]
     foreach inst $order {
         [$inst findITerm SCD] connect $previous
         set q [$inst findITerm Q]
@@ -101,39 +155,61 @@ proc stitch_chain {index order} {
         set previous [$q getNet]
     }
 
-    # A hardened partition continues the chain: its scan_in follows the level's own segment, its scan_out feeds the
-    # next partition, and the last one drives the port.
-    global scan_partitions
-    foreach name $scan_partitions {
-        set partition [$chip_block findInst $name]
-        set scan_in_pin [$partition findITerm "scan_in\[$index\]"]
-        set tied [$scan_in_pin getNet]
-        $scan_in_pin disconnect
-        drop_tie $tied
-        $scan_in_pin connect $previous
-        set scan_out_pin [$partition findITerm "scan_out\[$index\]"]
-        if {[$scan_out_pin getNet] eq "NULL"} {
-            $scan_out_pin connect [odb::dbNet_create $chip_block "scan_${name}_out_$index"]
+    set scan_out [port_net "scan_out\[$index\]"]
+    set old [$scan_out getNet]
+
+    # At a level with partitions the port keeps its net and its buffers, and the segment's last flop drives them.
+    # Removing them there, and the port's net with them, made the next repair_design stop on signal 11.
+    if {[llength $scan_partitions]} {
+        set first_buffer [port_buffer $old]
+        if {$first_buffer eq ""} {
+            scan_out_buffer $index $previous $old [lindex $order end]
+        } else {
+            set input [$first_buffer findITerm A]
+            $input disconnect
+            $input connect $previous
         }
-        set previous [$scan_out_pin getNet]
+        return
     }
 
     # The RTL ties scan_out low; the tie cell goes once it drives nothing.
-    set scan_out [port_net "scan_out\[$index\]"]
-    set old [$scan_out getNet]
     $scan_out disconnect
     drop_tie $old
     if {[llength [$previous getBTerms]] == 0} {
         $scan_out connect $previous
     } else {
-        set buffer [odb::dbInst_create $chip_block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
-        [$buffer findITerm A] connect $previous
         set out_net [odb::dbNet_create $chip_block "scan_out_net_$index"]
-        [$buffer findITerm X] connect $out_net
+        scan_out_buffer $index $previous $out_net [lindex $order end]
         $scan_out connect $out_net
-        $buffer setLocation {*}[centre [lindex $order end]]
-        $buffer setPlacementStatus PLACED
     }
+}
+
+# The buffers that placement put between the last partition and the port: the first of them, or none.
+proc port_buffer {net} {
+    set first ""
+    while 1 {
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+        }
+        if {![llength $drivers]} { return $first }
+        set driver [lindex $drivers 0]
+        set master [$driver getMaster]
+        if {[llength $drivers] == 1 && [$master isBlock]} { return $first }
+        if {[llength $drivers] > 1 || ![string match sg13g2_buf_* [$master getName]]} {
+            error "scan: [$net getName] is driven by [$master getName] [$driver getName]"
+        }
+        set first $driver
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc scan_out_buffer {index input output beside} {
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}[centre $beside]
+    $buffer setPlacementStatus PLACED
 }
 
 # A tie cell and its net are removed once nothing but the tie is left on the net. Buffers that synthesis or
@@ -160,6 +236,7 @@ proc drop_tie {net} {
 
 # Chain ring_chain takes the ring_clk flops and the others share the clk flops, so no chain mixes clocks.
 proc stitch_scan_chains {chain_count ring_chain} {
+    global scan_partitions
     set chip_block [ord::get_db_block]
     set core_flops {}
     set ring_flops {}
@@ -199,7 +276,12 @@ proc stitch_scan_chains {chain_count ring_chain} {
         if {![llength $members]} {
             error "scan: chain $index has no flops"
         }
-        set order [fix_chain_end [chain_order $members] $roots]
+        if {[llength $scan_partitions]} {
+            set order [path_from [segment_source $index] $members]
+        } else {
+            set order [chain_order $members]
+        }
+        set order [fix_chain_end $order $roots]
         stitch_chain $index $order
         puts "scan: chain $index, [llength $order] flops, clock [dict get $roots [lindex $order 0]]"
     }

@@ -37,4 +37,4 @@ set max_routing_layer TopMetal2
 # SCAN
 set scan_chain_count 8
 set scan_ring_chain 7
-set scan_partitions {u_part0 u_part1 u_part2 u_part3}   ;# chain order after the top segment
+set scan_partitions {u_part0 u_part1 u_part2 u_part3}   ;# linked in the RTL, ahead of the top segment
