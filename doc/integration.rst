@@ -213,29 +213,39 @@ bytes, and the register map is in the interface specification.
 Scan
 ----
 
-The block has 8 full-scan chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. Chain i runs from
-``scan_in[i]`` through ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, then through the top's own segment to
-``scan_out[i]``. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses
-the reset synchronizers and opens the clock gates, and it must be tied to 0 in function.
+The block has 8 full-scan chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. Chain i enters at
+``scan_in[i]``, passes ``u_part0`` to ``u_part3`` in that order and ends with the top's own segment at
+``scan_out[i]``. The links between the partitions are in the top's RTL, so scan insertion adds only the top's segment,
+which starts at the ``scan_out`` pin of ``u_part3``. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run
+at 25 MHz. ``test_mode`` bypasses the reset synchronizers and opens the clock gates, and it must be tied to 0 in
+function.
 
-.. list-table::
+.. list-table:: Chain lengths in flops
    :header-rows: 1
-   :widths: 25 25 25 25
 
    * - Chains
      - Clock
-     - Flops in each partition
-     - Flops in the chain
-   * - 0 to 6
+     - Each partition
+     - Top segment
+     - Length
+   * - 0 and 3
      - ``clk``
      - 834
-     - 3,459 or 3,460
+     - 123
+     - 3,459
+   * - 1, 2, 4, 5 and 6
+     - ``clk``
+     - 834
+     - 124
+     - 3,460
    * - 7
      - ``ring_clk``
      - 252
+     - 237
      - 1,245
 
-The lengths are from the scan shift simulation on the second pass netlists.
+The lengths are from the scan shift simulation on the final netlists of the second pass partition and a
+top built on it with this chain order. After ``length`` shift cycles, ``scan_out[i]`` shows the bit that entered at ``scan_in[i]``, with no inversion.
 
 Power
 -----
