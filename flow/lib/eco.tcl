@@ -98,6 +98,32 @@ if {$has_tap} {
 }
 remove_fillers
 
+# REBUFFER CHAINS
+# Setup repair can string rebuffer cells one after another on a side path and then fail on it (13 in a row on a
+# lane product in this pass's global route). Every rebuffer that feeds or is fed by another goes before the repair,
+# which buffers those nets again where they need it.
+set chain_names {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} { continue }
+    set chained 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set chained 1 }
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set chained 1 }
+    }
+    if {$chained} { lappend chain_names [$inst getName] }
+}
+# remove_buffers with no instance strips every buffer, the clock tree's too.
+if {[llength $chain_names]} {
+    set count [llength [$block getInsts]]
+    remove_buffers {*}[get_cells $chain_names]
+    if {$count - [llength [$block getInsts]] != [llength $chain_names]} {
+        error "eco: removing [llength $chain_names] chained rebuffer cells removed [expr {$count - [llength [$block getInsts]]}]"
+    }
+}
+puts "eco: [llength $chain_names] chained rebuffer cells removed"
+
 # PORT BUFFERS AND DESIGN RULES
 # Every switching port gets a buffer of its own, so that the level above sees one known load and driver. The scan
 # controls are held by case analysis in both modes, so they stay as they are.
