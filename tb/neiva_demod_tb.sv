@@ -1910,6 +1910,16 @@ module neiva_demod_tb;
     output_stall = 1'b0;
     drain();
     check_counters("mixed");
+
+    // Capture mode with scan_en low, clock gates open
+    // The candidate head register is then clocked in every cycle, so it shows any change of the queue SRAM's
+    // DOUT while a descriptor waits, as a wrong tuser.
+    test_mode = 1'b1;
+    wait_cycles(4);
+    send_range(base, 6);
+    drain();
+    check_counters("mixed with test_mode");
+    test_mode = 1'b0;
   endtask
 
   // CLOCKS
