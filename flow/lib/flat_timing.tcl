@@ -510,6 +510,61 @@ close $stream
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -fields {slew cap} -digits 3 >> $report
 
+# PARTITION PORT GROUPS
+# For information: the flat setup and hold judgement above already covers these paths. The groups follow the
+# partition's SDC, which times every group in both modes. The part_id strap is tied at the top, so it shows no path
+# in the flat design.
+set port_groups {
+    smp_in {smp_in_data* smp_in_valid smp_in_last smp_in_dest*}
+    smp_out {smp_out_data* smp_out_valid smp_out_last smp_out_dest*}
+    soft {soft_data* soft_valid soft_last soft_sync}
+    handshake {soft_ready idle}
+    settings_valid settings_valid
+    ring {ring_in_data* ring_in_frame ring_out_data* ring_out_frame}
+    part_id part_id*
+    scan {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+          scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+    scan_ring {scan_in[7] scan_out[7]}
+}
+
+# Each search warns again that clk and ring_clk share no period, so the warning is held back here.
+suppress_msg 1010
+set started [clock milliseconds]
+set port_paths {}
+foreach instance $partitions {
+    foreach {group ports} $port_groups {
+        set pins [get_pins -quiet [lmap port $ports {string cat $instance/ $port}]]
+        if {![llength $pins]} {
+            fail "port group $group has no pin on $instance"
+            continue
+        }
+        set slacks {}
+        foreach {delay check} {max setup min hold} {
+            set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+            if {![llength $ends]} {
+                lappend slacks "$check no path"
+                continue
+            }
+            set end [lindex $ends 0]
+            set slack [get_property $end slack]
+            lappend slacks [format "%s %.3f ns" $check $slack]
+            lappend port_paths [format "%-8s %-15s %-6s %9.3f  %s  %s" $instance $group $check $slack \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        }
+        if {[lsearch -not -glob $slacks "* no path"] < 0} {
+            note "flat: $label port $instance $group no path"
+        } else {
+            note "flat: $label port $instance $group [join $slacks {, }]"
+        }
+    }
+}
+unsuppress_msg 1010
+set stream [open $report a]
+puts $stream "\nWorst paths through the partition ports (instance, group, check, slack ns, startpoint, endpoint)"
+puts $stream [join $port_paths \n]
+puts $stream [format "Searched in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+close $stream
+
 # STREAM PORTS AGAINST THE CLOCK PIN
 # For information only: the same budgets from an ideal clk edge at the port, with no clock latency at all.
 if {$mode ne "func"} { finish }
