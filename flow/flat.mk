@@ -44,3 +44,33 @@ flat-timing-fails: $(FLAT_INPUTS) flow/lib/flat_timing.tcl
 	grep -E '^FAIL: typ tap spread [0-9.]+ ns > 0.001 ns' $(FLAT_DIR)/fails/typ.log
 	grep -E '^FAIL: typ (s|m)_axis (in|out) ports from the top register mean latency \([0-9.]+ ns\): setup -?[0-9.]+ ns' \
 	  $(FLAT_DIR)/fails/typ.log
+
+# FLAT TIMING EXCERPT
+# The excerpt is read from the logs and reports of flat-timing. FLAT_LAYOUTS names the layouts in the slack table.
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(corner)$(if $(filter func,$(mode)),,_$(mode))))
+FLAT_EXCERPT = python3 scripts/flat_excerpt.py --runs "$(FLAT_RUNS)"
+
+.PHONY: flat-excerpt flat-excerpt-fails budgets-slack
+
+flat-excerpt: scripts/flat_excerpt.py
+	$(FLAT_EXCERPT) $(FLAT_DIR) --output $(FLAT_DIR)/excerpt.rst
+
+budgets-slack: scripts/flat_excerpt.py
+	$(if $(FLAT_LAYOUTS),,$(error FLAT_LAYOUTS must name the layouts of the flat timing run))
+	$(FLAT_EXCERPT) $(FLAT_DIR) --layouts "$(FLAT_LAYOUTS)" --slack-table doc/budgets_slack.inc
+
+# Copies of a complete flat-timing folder, one without its last log and one with its first log cut before the port
+# groups; the excerpt must refuse both.
+FLAT_EXCERPT_FAILS := $(FLAT_DIR)/excerpt_fails
+flat-excerpt-fails: scripts/flat_excerpt.py
+	rm -rf $(FLAT_EXCERPT_FAILS)
+	mkdir -p $(FLAT_EXCERPT_FAILS)/missing $(FLAT_EXCERPT_FAILS)/truncated
+	cp $(FLAT_DIR)/*.log $(FLAT_DIR)/*.rpt $(FLAT_DIR)/summary.txt $(FLAT_EXCERPT_FAILS)/missing
+	cp $(FLAT_DIR)/*.log $(FLAT_DIR)/*.rpt $(FLAT_DIR)/summary.txt $(FLAT_EXCERPT_FAILS)/truncated
+	rm $(FLAT_EXCERPT_FAILS)/missing/$(lastword $(FLAT_RUNS)).log
+	sed -i '/ port u_part/,$$d' $(FLAT_EXCERPT_FAILS)/truncated/$(firstword $(FLAT_RUNS)).log
+	! $(FLAT_EXCERPT) $(FLAT_EXCERPT_FAILS)/missing 2> $(FLAT_EXCERPT_FAILS)/missing.err
+	grep -E '^flat excerpt: .*/$(lastword $(FLAT_RUNS))\.log is missing$$' $(FLAT_EXCERPT_FAILS)/missing.err
+	! $(FLAT_EXCERPT) $(FLAT_EXCERPT_FAILS)/truncated 2> $(FLAT_EXCERPT_FAILS)/truncated.err
+	grep -E '^flat excerpt: .*/$(firstword $(FLAT_RUNS))\.log: no port group line for u_part0 smp_in' \
+	  $(FLAT_EXCERPT_FAILS)/truncated.err
