@@ -92,11 +92,6 @@ and late arrival (integration notes, Port budgets). The minimum delay is 0 ns fo
 
 ``part_id`` is also bound by 40 ns into the ``ring_clk`` domain, and the resets by one period of their mode.
 
-Note that the table of partition port budgets in the specification (Timing plan, Partition port budgets) lists
-6.5 ns in ``func`` and 30 ns for the ring and in ``shift``. The constraints that build and sign off the partition
-set the lower figures above, which give the partition more time inside and the top less outside (1 ns in ``func``,
-10 ns for the ring and in ``shift``). The derivations below use the constraints' figures.
-
 Derivation
 ----------
 

@@ -521,9 +521,9 @@ RTL and the bench check that a beat leaves the launch register two cycles after 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every signal port of the partition is registered at the boundary. We give the partition 2.2 ns inside for each
-port path and leave the rest of the cycle to the top. Like the top's, the budgets count from the mean clock arrival
-at the port registers.
+Every signal port of the partition is registered at the boundary. We give each side 5.5 ns of the cycle outside
+the partition, so a port path has 8.695 - 0.25 - 5.5 = 2.945 ns inside it. Like
+the top's, the budgets count from the mean clock arrival at the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -534,30 +534,32 @@ at the port registers.
      - Input max (ns)
      - Output max (ns)
      - Min (ns)
-   * - ``smp_*``, ``soft_*``, ``idle``, ``settings_valid``
+   * - ``smp_*``, ``soft_*``, ``idle``, ``settings_valid``, ``scan_*``
      - func
-     - 6.5
-     - 6.5
+     - 5.5
+     - 5.5
      - 0
    * - ``ring_in_*``, ``ring_out_*``
      - func
-     - 30
-     - 30
+     - 20
+     - 20
      - 0
    * - every port
      - shift
-     - 30
-     - 30
+     - 20
+     - 20
      - 0
 
-A hop between two partitions then has 8.695 - 0.25 - 2 x 2.2 = 4.05 ns for the top's wire of at most 0.45 mm and
-for the skew between the taps.
+A hop between two partitions then has 8.695 - 0.25 - 2 x 2.945 = 2.555 ns for the top's wire of at most 0.45 mm
+and for the skew between the taps. The partition's constraints by mode (constraints/demod_part/) hold these
+figures, and doc/budgets.rst gives each port group with its slack in the four placed contexts.
 
 Scan and test
 -------------
 
 Full scan, 8 chains a level. Chain 7 holds the ``ring_clk`` flops and chains 0 to 6 the ``clk`` flops, so no chain
-mixes clocks. At the top, chain i runs through the top's own segment and then through ``u_part0`` to ``u_part3``.
+mixes clocks. At the top, chain i runs from ``scan_in[i]`` through ``u_part0`` to ``u_part3``, linked in the
+top's RTL, and then through the top's own segment to ``scan_out[i]``.
 In mode ``shift``, ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz, the reset synchronizers are
 bypassed by the raw reset ports and the clock gates are opened by their test enable. No chain ends on the first
 stage of a synchronizer. The scan ports are declared in the RTL from the first synthesis, with ``scan_out`` tied
