@@ -237,6 +237,16 @@ place: place-demod_part place-neiva_demod
 timing: timing-demod_part timing-neiva_demod
 images: image-demod_part image-neiva_demod $(BUILD_DIR)/demod_part/final.png $(BUILD_DIR)/neiva_demod/final.png
 
+# H-TREE TABLE
+# The buffer table of doc/htree.rst is written from the final top database and committed with the document.
+doc/htree_buffers.rst: $(BUILD_DIR)/neiva_demod/final.odb scripts/htree_table.tcl
+	BLOCK=neiva_demod TABLE=$@ PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) scripts/htree_table.tcl \
+	  > $(BUILD_DIR)/neiva_demod/htree_table.log 2>&1 || { tail -n 20 $(BUILD_DIR)/neiva_demod/htree_table.log; exit 1; }
+	grep '^htree:' $(BUILD_DIR)/neiva_demod/htree_table.log
+
+.PHONY: htree-table
+htree-table: doc/htree_buffers.rst
+
 # PARTITION VIEWS
 # The top is built on the routed partition's abstract; the slow session also gives its flops' mean clock latency.
 $(PARTITION_VIEWS)/latency_slow.txt: $(PARTITION_VIEWS)/demod_part_slow.lib

@@ -12,4 +12,5 @@ at 115 MHz from four hardened demodulator partitions and a top.
    interface
    estimates
    integration
+   htree
    design_review
