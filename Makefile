@@ -237,15 +237,29 @@ place: place-demod_part place-neiva_demod
 timing: timing-demod_part timing-neiva_demod
 images: image-demod_part image-neiva_demod $(BUILD_DIR)/demod_part/final.png $(BUILD_DIR)/neiva_demod/final.png
 
-# H-TREE TABLE
+# H-TREE TABLE AND BLOCK PICTURE
 # The buffer table of doc/htree.rst is written from the final top database and committed with the document.
 doc/htree_buffers.rst: $(BUILD_DIR)/neiva_demod/final.odb scripts/htree_table.tcl
 	BLOCK=neiva_demod TABLE=$@ PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) scripts/htree_table.tcl \
 	  > $(BUILD_DIR)/neiva_demod/htree_table.log 2>&1 || { tail -n 20 $(BUILD_DIR)/neiva_demod/htree_table.log; exit 1; }
 	grep '^htree:' $(BUILD_DIR)/neiva_demod/htree_table.log
 
-.PHONY: htree-table
+# The whole block from the top's GDS, with the partitions' layouts in place.
+$(BUILD_DIR)/neiva_demod/block.png: $(BUILD_DIR)/neiva_demod/final.gds scripts/block_image.py
+	klayout -zz -r scripts/block_image.py -rd gds=$< -rd png=$@ -rd width=1000 > $(BUILD_DIR)/neiva_demod/block_image.log 2>&1 \
+	  || { cat $(BUILD_DIR)/neiva_demod/block_image.log; exit 1; }
+	grep '^block_image:' $(BUILD_DIR)/neiva_demod/block_image.log
+
+# Given the partition's own stream, which has no partition inside, the picture must refuse it.
+block-image-fails: $(BUILD_DIR)/demod_part/final.gds scripts/block_image.py
+	! klayout -zz -r scripts/block_image.py -rd gds=$< -rd png=$(BUILD_DIR)/demod_part/block_fails.png \
+	  > $(BUILD_DIR)/demod_part/block_image_fails.log 2>&1
+	grep -E '^block_image: FAIL: 0 demod_part instances' $(BUILD_DIR)/demod_part/block_image_fails.log
+
+.PHONY: htree-table block-image block-image-fails
 htree-table: doc/htree_buffers.rst
+block-image: $(BUILD_DIR)/neiva_demod/block.png
+images: $(BUILD_DIR)/neiva_demod/block.png
 
 # PARTITION VIEWS
 # The top is built on the routed partition's abstract; the slow session also gives its flops' mean clock latency.
