@@ -237,6 +237,46 @@ place: place-demod_part place-neiva_demod
 timing: timing-demod_part timing-neiva_demod
 images: image-demod_part image-neiva_demod $(BUILD_DIR)/demod_part/final.png $(BUILD_DIR)/neiva_demod/final.png
 
+# HAND-OFF FOLDER
+# $(call handoff_views,LEVEL)
+# One folder a level with every view under the level's name, copied from the final results or written from the
+# final database. The top's GDS holds the partition's layout.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_SESSION = BLOCK=$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/handoff.tcl
+define handoff_views
+# The final stage writes the netlist with supplies beside the plain one.
+$(BUILD_DIR)/$(1)/final_pg.v: $(BUILD_DIR)/$(1)/final.odb
+
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD_DIR)/$(1)/final.gds
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(BUILD_DIR)/$(1)/views/$(1).lef
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(BUILD_DIR)/$(1)/views/$(1)_%.lib
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1).v: $(BUILD_DIR)/$(1)/final.v
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1)_pg.v: $(BUILD_DIR)/$(1)/final_pg.v
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) &: $(BUILD_DIR)/$(1)/final.odb flow/lib/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	VIEW=spef $(HANDOFF_SESSION) > $(HANDOFF_DIR)/$(1)/spef.log 2>&1
+	grep '^handoff:' $(HANDOFF_DIR)/$(1)/spef.log
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc $(BUILD_DIR)/$(1)/final.odb flow/lib/handoff.tcl \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
+	VIEW=sdc MODE=$$* $(HANDOFF_SESSION) > $(HANDOFF_DIR)/$(1)/sdc_$$*.log 2>&1
+	grep '^handoff:' $(HANDOFF_DIR)/$(1)/sdc_$$*.log
+
+HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _pg.v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+handoff-$(1): $$(HANDOFF_FILES_$(1))
+endef
+
+$(eval $(call handoff_views,demod_part))
+$(eval $(call handoff_views,neiva_demod))
+
 # H-TREE TABLE AND BLOCK PICTURE
 # The buffer table of doc/htree.rst is written from the final top database and committed with the document.
 doc/htree_buffers.rst: $(BUILD_DIR)/neiva_demod/final.odb scripts/htree_table.tcl

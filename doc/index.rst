@@ -13,4 +13,5 @@ at 115 MHz from four hardened demodulator partitions and a top.
    estimates
    integration
    htree
+   handoff
    design_review
