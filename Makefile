@@ -237,6 +237,70 @@ place: place-demod_part place-neiva_demod
 timing: timing-demod_part timing-neiva_demod
 images: image-demod_part image-neiva_demod $(BUILD_DIR)/demod_part/final.png $(BUILD_DIR)/neiva_demod/final.png
 
+# HAND-OFF FOLDER
+# $(call handoff_views,LEVEL)
+# One folder a level with every view under the level's name, copied from the final results or written from the
+# final database. The top's GDS holds the partition's layout.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_SESSION = BLOCK=$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/handoff.tcl
+define handoff_views
+# The final stage writes the netlist with supplies beside the plain one.
+$(BUILD_DIR)/$(1)/final_pg.v: $(BUILD_DIR)/$(1)/final.odb
+
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD_DIR)/$(1)/final.gds
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(BUILD_DIR)/$(1)/views/$(1).lef
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(BUILD_DIR)/$(1)/views/$(1)_%.lib
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1).v: $(BUILD_DIR)/$(1)/final.v
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1)_pg.v: $(BUILD_DIR)/$(1)/final_pg.v
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) &: $(BUILD_DIR)/$(1)/final.odb flow/lib/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	VIEW=spef $(HANDOFF_SESSION) > $(HANDOFF_DIR)/$(1)/spef.log 2>&1
+	grep '^handoff:' $(HANDOFF_DIR)/$(1)/spef.log
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc $(BUILD_DIR)/$(1)/final.odb flow/lib/handoff.tcl \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
+	VIEW=sdc MODE=$$* $(HANDOFF_SESSION) > $(HANDOFF_DIR)/$(1)/sdc_$$*.log 2>&1
+	grep '^handoff:' $(HANDOFF_DIR)/$(1)/sdc_$$*.log
+
+HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _pg.v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+handoff-$(1): $$(HANDOFF_FILES_$(1))
+endef
+
+$(eval $(call handoff_views,demod_part))
+$(eval $(call handoff_views,neiva_demod))
+
+# H-TREE TABLE AND BLOCK PICTURE
+# The buffer table of doc/htree.rst is written from the final top database and committed with the document.
+doc/htree_buffers.rst: $(BUILD_DIR)/neiva_demod/final.odb scripts/htree_table.tcl
+	BLOCK=neiva_demod TABLE=$@ PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) scripts/htree_table.tcl \
+	  > $(BUILD_DIR)/neiva_demod/htree_table.log 2>&1 || { tail -n 20 $(BUILD_DIR)/neiva_demod/htree_table.log; exit 1; }
+	grep '^htree:' $(BUILD_DIR)/neiva_demod/htree_table.log
+
+# The whole block from the top's GDS, with the partitions' layouts in place.
+$(BUILD_DIR)/neiva_demod/block.png: $(BUILD_DIR)/neiva_demod/final.gds scripts/block_image.py
+	klayout -zz -r scripts/block_image.py -rd gds=$< -rd png=$@ -rd width=1000 > $(BUILD_DIR)/neiva_demod/block_image.log 2>&1 \
+	  || { cat $(BUILD_DIR)/neiva_demod/block_image.log; exit 1; }
+	grep '^block_image:' $(BUILD_DIR)/neiva_demod/block_image.log
+
+# Given the partition's own stream, which has no partition inside, the picture must refuse it.
+block-image-fails: $(BUILD_DIR)/demod_part/final.gds scripts/block_image.py
+	! klayout -zz -r scripts/block_image.py -rd gds=$< -rd png=$(BUILD_DIR)/demod_part/block_fails.png \
+	  > $(BUILD_DIR)/demod_part/block_image_fails.log 2>&1
+	grep -E '^block_image: FAIL: 0 demod_part instances' $(BUILD_DIR)/demod_part/block_image_fails.log
+
+.PHONY: htree-table block-image block-image-fails
+htree-table: doc/htree_buffers.rst
+block-image: $(BUILD_DIR)/neiva_demod/block.png
+images: $(BUILD_DIR)/neiva_demod/block.png
+
 # PARTITION VIEWS
 # The top is built on the routed partition's abstract; the slow session also gives its flops' mean clock latency.
 $(PARTITION_VIEWS)/latency_slow.txt: $(PARTITION_VIEWS)/demod_part_slow.lib
@@ -366,4 +430,4 @@ own-checks: $(OWN_CHECKS)
 
 # Each own check refuses a bad input.
 own-checks-fail: scan-sim-fails four-state-fails flat-timing-fails check-tm2-spacing-fails check-floorplan-fails \
-  check-kept-registers-fails equiv-rtl-fails check-hold-buffers-fails
+  check-kept-registers-fails equiv-rtl-fails check-hold-buffers-fails block-image-fails

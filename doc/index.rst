@@ -13,4 +13,6 @@ at 115 MHz from four hardened demodulator partitions and a top.
    estimates
    integration
    budgets
+   htree
+   handoff
    design_review
