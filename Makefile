@@ -169,15 +169,23 @@ $(BUILD_DIR)/$(1)/8_route.odb: $(BUILD_DIR)/$(1)/8_route.stamp
 	grep -E '^route:' $(BUILD_DIR)/$(1)/8_route.log
 
 # Hold ECO on the routed database, with its own extraction.
-$(BUILD_DIR)/$(1)/9_eco.stamp: $(BUILD_DIR)/$(1)/8_route.odb flow/lib/eco.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl \
+$(BUILD_DIR)/$(1)/9_eco.stamp: $(BUILD_DIR)/$(1)/8_route.odb flow/lib/eco.tcl flow/lib/eco_procs.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl \
   $(FLOW_LIB) flow/$(1)/setup.tcl constraints/$(1)/func.sdc FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/9_eco.odb: $(BUILD_DIR)/$(1)/9_eco.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD_ROUTE) flow/lib/eco.tcl > $(BUILD_DIR)/$(1)/9_eco.log 2>&1
 	grep -E '^eco:' $(BUILD_DIR)/$(1)/9_eco.log
 
+# Sizing rounds on the routed database until the extracted slack holds.
+$(BUILD_DIR)/$(1)/10_size.stamp: $(BUILD_DIR)/$(1)/9_eco.odb flow/lib/size.tcl flow/lib/eco_procs.tcl flow/$(1)/eco.tcl \
+  flow/$(1)/route.tcl $(FLOW_LIB) flow/$(1)/setup.tcl constraints/$(1)/func.sdc FORCE
+	$$(update_stamp)
+$(BUILD_DIR)/$(1)/10_size.odb: $(BUILD_DIR)/$(1)/10_size.stamp
+	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD_ROUTE) flow/lib/size.tcl > $(BUILD_DIR)/$(1)/10_size.log 2>&1
+	grep -E '^size:' $(BUILD_DIR)/$(1)/10_size.log
+
 # Final database, netlist, DEF, SDC and extracted parasitics.
-$(BUILD_DIR)/$(1)/final.stamp: $(BUILD_DIR)/$(1)/9_eco.odb flow/lib/final.tcl $(FLOW_LIB) constraints/$(1)/func.sdc FORCE
+$(BUILD_DIR)/$(1)/final.stamp: $(BUILD_DIR)/$(1)/10_size.odb flow/lib/final.tcl $(FLOW_LIB) constraints/$(1)/func.sdc FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/final.tcl > $(BUILD_DIR)/$(1)/final.log 2>&1
@@ -213,12 +221,13 @@ HANDOFF_$(1) := $(BUILD_DIR)/$(1)/final.gds $(BUILD_DIR)/$(1)/views/$(1).lef \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib) \
   $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/final.spef $(BUILD_DIR)/$(1)/final.sdc
 
-.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) final-timing-$(1) handoff-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) size-$(1) final-$(1) gds-$(1) final-timing-$(1) handoff-$(1)
 handoff-$(1): $$(HANDOFF_$(1))
 cts-$(1): $(BUILD_DIR)/$(1)/6_cts.odb $(BUILD_DIR)/$(1)/6_cts.slow.timing.rpt $(BUILD_DIR)/$(1)/6_cts.fast.timing.rpt
 groute-$(1): $(BUILD_DIR)/$(1)/7_groute.odb
 route-$(1): $(BUILD_DIR)/$(1)/8_route.odb
 eco-$(1): $(BUILD_DIR)/$(1)/9_eco.odb
+size-$(1): $(BUILD_DIR)/$(1)/10_size.odb
 final-$(1): $(BUILD_DIR)/$(1)/final.odb
 gds-$(1): $(BUILD_DIR)/$(1)/final.gds
 final-timing-$(1): $(foreach corner,slow fast typ,$(BUILD_DIR)/$(1)/final.$(corner).timing.rpt)

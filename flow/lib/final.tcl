@@ -3,7 +3,7 @@ source flow/lib/common.tcl
 # FINAL DATABASE AND HAND-OFF VIEWS
 # The routed database is written with its DEF and netlist before extraction. Parasitics are extracted with the
 # platform's rules.
-load_stage 9_eco {slow fast typ}
+load_stage 10_size {slow fast typ}
 set ::clock_tree_built 1
 read_constraints
 
