@@ -26,6 +26,10 @@ set size_rounds 3
 set size_setup_margin 0.15              ;# ns, the shift measured after the ECO's own sizing round
 for {set round 1} {$round <= $size_rounds} {incr round} {
     extract_corners 10_size_$round
+    # adjust_rc scales from its last factor, and a new extraction keeps that factor: with the fast corner's 0.88
+    # left over, the next round's slow corner read 1.27 times the capacitance and its fast corner 1.0. The factor
+    # goes back to 1 once the scaled copies are read.
+    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
     set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
     set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
     puts [format "size: round %d, extracted worst setup slack %.3f ns, hold slack %.3f ns" $round $setup_slack $hold_slack]
