@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work. Each finding was shown with a failing case,
-and the plan was fixed. A second reading of the plan gave five more cases (R2-1 to R2-5). Bench runs are named by
-their ``+test`` argument. The status column gives the state after the second pass through layout and sign-off
-(runs/r10_second_pass.rst), with the bench at 15 of 15 items passed on both levels.
+and the plan was fixed. A second reading of the plan gave five more cases (R2-1 to R2-5), and a reading of the
+closure decisions after the second pass three more (C-1 to C-3). Bench runs are named by their ``+test`` argument.
+The status column gives the state after the closure pass (runs/r11_closure.rst), with the bench at 15 of 15 items
+passed on both levels.
 
 .. list-table::
    :header-rows: 1

@@ -437,7 +437,7 @@ builder with the tap net as root.
      - 150 ps
    * - Insertion delay, clock pin to registers
      - 5.1 ns
-     - 3.3 ns at the slow corner
+     - 5.1 ns
    * - Skew inside a partition
      - 0.5 ns
      - 0.5 ns
@@ -455,15 +455,17 @@ corner, every register of both levels has a latency from its own tap inside one 
 0.5 ns, and the two levels' means lie within 0.15 ns of each other. The top's tree below its tap is therefore built
 to the partition's clock-pin-to-register latency, taken from the partition's timing views at each corner.
 
-The port budgets of the block count from the mean clock arrival at the port registers. The block's insertion delay
-is then seen by its neighbours, and we keep it well below the 5.1 ns limit at the 3.3 ns project target. The stream
-output budget leaves 8.695 - 4.3 = 4.40 ns from the clock at the pin, which an insertion near the limit would use up
-by itself.
+The port budgets of the block count from the mean clock arrival at the top's own registers, the reference that
+sign-off takes. That latency from the ``clk`` pin, at each corner, is what the neighbours' launching and capturing
+registers must match, and the integration notes publish it with the tolerance they are allowed. The insertion delay
+to the latest register is not that reference. Timed from an ideal edge at the ``clk`` pin, the stream output budget
+would leave 8.695 - 4.3 = 4.40 ns, which the tree's latency uses up by itself, so the flat timing script reports the
+ports from the ``clk`` pin for information only.
 
 Every chain hop launches and captures on different taps, so hold on the hops is fixed in the top with delay cells.
 They are sized against OCV on the unshared branches and the 0.65 ns latency window. The project's flat timing
-script reports each level's latency range, the block skew, the tap spread, and the stream ports from the ``clk``
-pin as well as from the mean register arrival.
+script reports each level's latency range, the block skew, the tap spread, and the stream ports from the mean
+clock arrival at the top's own registers.
 
 Power
 -----
