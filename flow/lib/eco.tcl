@@ -141,32 +141,12 @@ legalize_changes $old_instances
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_instances]}] cells added"
 
 reroute 9_eco
-
-# SECOND ROUND
-# The reroute shifts the slack, so the new layout is extracted again. A setup miss left is repaired by sizing alone
-# and a hold miss by delay cells, and the layout is rerouted once more.
-extract_corners 9_eco
-set rerouted_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
-set rerouted_hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-puts [format "eco: rerouted worst setup slack %.3f ns, hold slack %.3f ns" $rerouted_setup $rerouted_hold]
-if {$rerouted_setup < 0.0 || $rerouted_hold < 0.0} {
-    remove_fillers
-    set before_sizing [instance_masters]
-    if {$rerouted_setup < 0.0} {
-        repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-            -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -max_utilization 100
-    }
-    if {$rerouted_hold < 0.0} {
-        repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 100
-    }
-    legalize_changes $before_sizing
-    reroute 9_eco_2
-    extract_corners 9_eco_2
-    puts [format "eco: second round worst setup slack %.3f ns, hold slack %.3f ns" \
-        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
-}
-
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 save_stage 9_eco
+
+# The rerouted layout is extracted once more for the record; the sizing stage that follows repairs what is left.
+extract_corners 9_eco
+puts [format "eco: rerouted worst setup slack %.3f ns, hold slack %.3f ns" \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]

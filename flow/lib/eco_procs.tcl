@@ -1,8 +1,8 @@
 # EXTRACTION
 # The extraction annotates one corner, so every loaded corner reads it back from a file. The rules are nominal only;
 # sign-off takes their capacitance times 1.12 at the slow corner and 0.88 at the fast one, and a level that sets
-# eco_corner_cap_factors reads a copy scaled likewise at each corner. adjust_rc scales the extraction as it came,
-# not the last adjustment.
+# eco_corner_cap_factors reads a copy scaled likewise at each corner. Extraction drops the router's patches from
+# the wires, so a routed database is written before it.
 proc extract_corners {name} {
     global build_dir platform_dir eco_corner_cap_factors
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -13,6 +13,9 @@ proc extract_corners {name} {
             write_spef $build_dir/$name.$corner.spef
             read_spef -corner $corner $build_dir/$name.$corner.spef
         }
+        # adjust_rc scales from the factor of its last call, and a new extraction keeps that factor: left at the
+        # fast corner's 0.88, the next extraction's slow copy took 1.27 times the capacitance. Back to 1.
+        adjust_rc -cc_factor 1.0 -gndc_factor 1.0
     } else {
         foreach corner {slow fast} {
             read_spef -corner $corner $build_dir/$name.spef

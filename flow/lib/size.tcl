@@ -6,9 +6,9 @@ source flow/lib/eco_procs.tcl
 
 # SIZING ROUNDS ON THE ROUTED DATABASE
 # The ECO's repair times the nets that it changes without their wires, and its reroute moves every wire, so the
-# extracted slack after it differs from what the repair saw: a sizing round that read +0.001 ns gave -0.122 ns on
-# the partition's lane products. Each round here extracts the routed layout as sign-off scales it, resizes cells
-# on the failing paths with a margin for the shift that its own reroute brings, and routes again.
+# extracted slack after it can differ from what the repair saw. Each round here extracts the routed layout as
+# sign-off scales it, resizes cells on the failing paths with a margin for the shift that its own reroute brings,
+# and routes again.
 load_stage 9_eco
 set ::clock_tree_built 1
 read_constraints
@@ -22,14 +22,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 define_process_corner -ext_model_index 0 X
 set block [ord::get_db_block]
 
+# Extraction drops the router's patches from the wires, so each routed layout is written before it is extracted,
+# and the stage's result is the last one written.
+set latest $build_dir/9_eco.odb
 set size_rounds 3
-set size_setup_margin 0.15              ;# ns, the shift measured after the ECO's own sizing round
+set size_setup_margin 0.15              ;# ns, covers the reroute that follows
 for {set round 1} {$round <= $size_rounds} {incr round} {
     extract_corners 10_size_$round
-    # adjust_rc scales from its last factor, and a new extraction keeps that factor: with the fast corner's 0.88
-    # left over, the next round's slow corner read 1.27 times the capacitance and its fast corner 1.0. The factor
-    # goes back to 1 once the scaled copies are read.
-    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
     set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
     set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
     puts [format "size: round %d, extracted worst setup slack %.3f ns, hold slack %.3f ns" $round $setup_slack $hold_slack]
@@ -51,6 +50,8 @@ for {set round 1} {$round <= $size_rounds} {incr round} {
     reroute 10_size_$round
     filler_placement $fill_cells
     global_connect
+    check_placement -verbose
+    set latest $build_dir/10_size_$round.odb
+    write_db $latest
 }
-check_placement -verbose
-save_stage 10_size
+file copy -force $latest $build_dir/10_size.odb

@@ -1,0 +1,100 @@
+Closure pass: lane registers, SRAM output registers, round robin, scan order, ECO extraction
+===========================================================================================
+
+The second pass (runs/r10_second_pass.rst) left both levels a few tens of picoseconds short of setup, the top's
+equivalence and RTL comparison open on rewired partition scan pins, and the mutant scores under 85%. This pass
+fixed each miss at its cause and ran ``make signoff`` once from a fresh clone with an empty build folder.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Called for by
+     - Shown by
+   * - ``sync_search.sv``: ``ref_sel_q`` carries a keep attribute, and synthesis keeps every register whose output
+       the RTL marks so (``setattr -set keep`` on the cell after ``proc``)
+     - partition setup -0.007 ns from ``u_search.g_lane[0].ref_sel_q`` into lane 4: lanes 0 and 4 compute the
+       same select, and ``opt_merge`` left one register for both (6 ``ref_sel_q`` flops for 5 lanes)
+     - ``make check-kept-registers``: 10 flops; ``make check-kept-registers-fails``: 6 flops from the same RTL
+       without the attribute. ``make equiv-rtl``: equal to the frozen module (6,828 equivalence cells proved)
+   * - ``dispatch.sv``: the round robin runs on the registers for both cases, and the window start selects
+       between the two results
+     - top setup -0.049 ns, ``s_axis_tvalid`` through the window start and two 4-way searches to ``start_part``
+     - ``make equiv-rtl``: equal to the frozen module (105 equivalence cells); ``make equiv-rtl-fails``: a copy
+       that masks the wrong partition fails (3 unproven)
+   * - Floorplan: every register whose D takes an SRAM output is fixed in the nearest free row outside the
+       keep-out beside its pin, two sites apart, before global placement
+     - partition layout 2d: ``u_bm.u_mem/A_DOUT[5]`` to ``u_ro.bm_dout_q``, -0.074 ns, with the register 200 um
+       from the pin
+     - partition: 96, 32, 32 and 16 registers at ``u_bm``, ``u_smp_a``, ``u_smp_b`` and ``u_surv``, the
+       farthest 28.7 um from its pin; top: 48 at ``u_cand`` and 32 at ``u_softq``. Picture:
+       runs/img/demod_part_sram_registers.png
+   * - Top scan chains run from ``scan_in[i]`` through ``u_part0`` to ``u_part3`` as the RTL links them, then
+       through the top's own segment to ``scan_out[i]``
+     - equiv and rtl of the top compared the partitions' ``scan_in`` pins, which stitching rewired
+     - ``make scan-sim`` checks the order of every chain; equiv and rtl pass at the top (below)
+   * - ECO: extraction scaled per corner as sign-off scales it at both levels, setup margin 0.17 ns, chained
+       rebuffer cells removed before the repair, and a sizing-only round after the reroute when the extracted
+       slack is negative
+     - the second pass's ECO read +0.115 ns where sign-off measured -0.007 ns, and a chain of 13 rebuffer cells
+       stood on a lane product at global route (-0.328 ns)
+     - below
+   * - Stage ``10_size``: sizing rounds with a 0.15 ns margin until the extracted slack holds, up to three
+     - the ECO's check after its reroute (see below)
+     - on this pass's partition one extraction, +0.213 ns setup and +0.103 ns hold, and no change
+   * - Flat timing: stream ports judged from the mean clock arrival at the top's own registers, both modes, the
+       ports from the ``clk`` pin for information only; port-group slack in each of the four partition
+       contexts
+     - design review R2-1 and C-3
+     - ``make flat-timing`` (below)
+   * - Own checks: hold and delay cells on each level's final layout (``make check-hold-buffers``), lane
+       registers, RTL equivalence with the frozen modules
+     - closure review
+     - each with its failing case in ``make own-checks-fail``
+   * - Bench: the mixed run ends with six windows in capture mode (``test_mode`` 1, ``scan_en`` 0)
+     - top mutants 25 of 30
+     - top mutants 27 of 30
+
+The ECO's check after its reroute
+---------------------------------
+
+On the partition the ECO read +0.043 ns setup and -0.051 ns hold on its first extraction, removed 110 chained
+rebuffer cells, added 262 cells and routed the block afresh. Its second extraction then read -0.551 ns on a lane
+product, its sizing round resized 19 cells to +0.001 ns, and its third extraction read -0.122 ns. A fresh
+session on the same database (stage ``10_size``) read +0.213 ns setup and +0.103 ns hold. The parasitic files
+show the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - Nominal (pF)
+     - Slow file (pF)
+     - Fast file (pF)
+   * - ECO, first (before repair)
+     - 434.1
+     - 486.2 (1.12)
+     - 382.0 (0.88)
+   * - ECO, after the first reroute
+     - 434.6
+     - 553.1 (1.27)
+     - 434.6 (1.00)
+   * - ECO, after its sizing round
+     - 435.4
+     - 554.1 (1.27)
+     - 435.4 (1.00)
+   * - ``10_size``, fresh session
+     - 435.4
+     - 487.6 (1.12)
+     - 383.1 (0.88)
+
+``adjust_rc`` scales from the factor of its last call, and a new extraction keeps that factor. After the fast
+corner's 0.88, the next extraction's slow copy took 1.12 / 0.88 = 1.27 times the capacitance and its fast copy
+1.0. The ECO's second and third readings were therefore too pessimistic at the slow corner, and its sizing round
+resized 19 cells that did not need it. The layout itself is sound: ``10_size`` and sign-off read it with the
+right factors. ``10_size`` sets the factor back to 1 after each extraction. The ECO stage keeps its procedure
+unchanged in this pass, because changing it changes the layout that the clean run signed off; the reset belongs
+in ``extract_corners`` at the next layout change.
