@@ -272,11 +272,13 @@ The Makefile builds these views from the routed database:
    * - Liberty
      - one view per corner (slow, typical, fast), each written in its own session
    * - Verilog netlist
-     - the flat gate-level netlist with the scan chains
+     - the top's gate-level netlist with the scan chains, which instantiates ``demod_part``, and the partition's
+       own netlist
    * - SPEF
      - extracted parasitics per corner
    * - SDC
      - constraints for modes ``func`` and ``shift``
 
-The partition abstract, the H-tree script, the partition budgets and a flat timing report with the tap spread are
-delivered with them.
+``make handoff`` collects them in ``build/handoff/demod_part/`` and ``build/handoff/neiva_demod/``; the hand-off
+notes (doc/handoff.rst) list each file and its make target. The partition abstract, the H-tree (doc/htree.rst), the
+partition budgets (doc/budgets.rst) and a flat timing excerpt with the tap spread (runs/) are delivered with them.
