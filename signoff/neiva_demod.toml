@@ -47,6 +47,11 @@ reason = "scan flops are swapped in after synthesis and chains are stitched afte
 # CLOCK DOMAIN CROSSINGS
 # Settings move from ring_clk to clk and status from clk to ring_clk by request and acknowledge handshakes.
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "scan inputs, which the func SDC leaves untimed for setup; in mode func scan_en is 0 and the partitions' first scan flops take their D inputs, so scan_in is read only in mode shift, where it is timed"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.u_settings.acknowledge_q_sg13g2_dfrbpq_1_Q", "u_ring_node.u_settings.loaded_q_sg13g2_dfrbpq_1_Q", "u_ring_node.u_settings.request_q_sg13g2_dfrbpq_1_Q", "u_ring_node.u_settings.ring_loaded_q_sg13g2_dfrbpq_1_Q", "u_ring_node.u_status.acknowledge_q_sg13g2_dfrbpq_1_Q", "u_ring_node.u_status.request_q_sg13g2_dfrbpq_1_Q"]
 reason = "request, acknowledge and loaded flags of the settings and status transfers, each into a two-flop synchronizer"
