@@ -38,6 +38,12 @@ for {set round 1} {$round <= $size_rounds} {incr round} {
         break
     }
     remove_fillers
+    # A cell swap tells the global router that its nets changed, and on a database read from a file the router has
+    # no grid until it has run once (signal 11 in addDirtyNet otherwise).
+    foreach {layer adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route
     set before_sizing [instance_masters]
     if {$setup_slack < 0.0} {
         repair_timing -setup -setup_margin $size_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
