@@ -94,7 +94,49 @@ show the cause:
 ``adjust_rc`` scales from the factor of its last call, and a new extraction keeps that factor. After the fast
 corner's 0.88, the next extraction's slow copy took 1.12 / 0.88 = 1.27 times the capacitance and its fast copy
 1.0. The ECO's second and third readings were therefore too pessimistic at the slow corner, and its sizing round
-resized 19 cells that did not need it. The layout itself is sound: ``10_size`` and sign-off read it with the
-right factors. ``10_size`` sets the factor back to 1 after each extraction. The ECO stage keeps its procedure
-unchanged in this pass, because changing it changes the layout that the clean run signed off; the reset belongs
-in ``extract_corners`` at the next layout change.
+resized 19 cells that did not need it. ``extract_corners`` now sets the factor back to 1 after the scaled copies
+are read.
+
+Extraction also drops the router's patches from the wires (sign-off's routing check says so). The ECO saved its
+database after that extraction, and sign-off of that layout found 8,800 Metal2, 715 Metal3 and 278 Metal4
+minimum-area errors in the router's check and 48,376 M2.d, 4,705 M3.d and 1,580 M4.d errors in DRC, with three
+spacing errors beside them. The ECO and the sizing stage now write each routed database before they extract it,
+and the sizing rounds moved from the ECO to stage ``10_size``, which runs in a session of its own. Its first
+version stopped with signal 11 in ``grt::GlobalRouter::addDirtyNet`` at the first cell swap, because the router
+of a session that reads a routed database has no grid until it has run once; a global route now comes first.
+
+ECO and sizing against sign-off
+-------------------------------
+
+Each figure is the worst slack at the slow corner (setup) and the fast corner (hold) with the extraction scaled
+per corner as sign-off scales it. The repair of the ECO works to a 0.17 ns setup margin on the nets it reads from
+the extraction; the nets it changes carry no wires until the reroute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``demod_part``
+     - ``neiva_demod``
+   * - ECO, routed layout before repair
+     - +0.043 / -0.051 ns
+     - -0.084 / +0.066 ns
+   * - ECO repair
+     - 110 chained rebuffer cells removed, 262 cells added
+     - two delay buffers trimmed below the top's tap, 106 cells added
+   * - ECO, after the full reroute
+     - -0.130 / +0.107 ns
+     - -0.270 / +0.053 ns
+   * - ``10_size`` round 1 (0.15 ns margin, sizing only)
+     - 4 cells upsized, read +0.133 ns after them
+     - 17 cells upsized, read +0.196 ns after them
+   * - ``10_size`` round 2, after its reroute
+     - +0.057 / +0.107 ns
+     - +0.155 / +0.091 ns
+   * - sign-off
+     - @@PSLACK@@
+     - @@TSLACK@@
+
+The full reroute costs 0.17 to 0.44 ns against what the repair read, more than any margin the repair can keep
+without overbuilding. Sizing in place after the reroute changes no net, and its own reroute moved the slack by 0.076 ns
+(partition) and 0.041 ns (top).
