@@ -92,8 +92,9 @@ between the top's tap and its tree in two steps:
   lengthened or shortened by whole buffers, the step being the delay of the first chain buffer. Added buffers are
   named ``clktaptrim_N``, and removed ones are taken from the end of the chain's sorted names.
 
-In the second pass layouts the tree stage placed ten buffers, and the ECO stage read 2.829 ns from the top's tap
-to its registers against 2.629 ns in the partition, and removed two buffers of 0.115 ns. Eight buffers remain.
+In the closure layouts (runs/r11_closure.rst) the tree stage placed ten buffers, and the ECO stage read 2.856 ns
+from the top's tap to its registers against 2.584 ns in the partition, and removed two buffers of 0.115 ns. Eight
+buffers remain.
 
 Measured tap arrivals
 ---------------------
@@ -103,11 +104,7 @@ early and late. It comes from the flat timing run of both levels (``make flat-ti
 its own extracted parasitics. The spread of the five tap arrivals is limited to 150 ps (specification, section
 Clock).
 
-The table below is to be filled from the flat timing run of the closure layouts, with that run named in place of
-the one it holds now.
-
-**Run: second pass layouts, runs/r10_second_pass.rst** (flat timing run again on copies of their final databases,
-mode func, one corner a session).
+**Run: closure layouts, runs/r11_closure.rst** (flat timing, mode func, one corner a session).
 
 .. list-table::
    :header-rows: 1
@@ -121,28 +118,28 @@ mode func, one corner a session).
      - top
      - Spread
    * - slow
-     - 1.305 ns
-     - 1.305 ns
-     - 1.322 ns
-     - 1.322 ns
-     - 1.244 ns
-     - 78 ps
+     - 1.299 ns
+     - 1.299 ns
+     - 1.315 ns
+     - 1.315 ns
+     - 1.239 ns
+     - 76 ps
    * - typical
-     - 0.869 ns
-     - 0.869 ns
-     - 0.887 ns
-     - 0.886 ns
-     - 0.827 ns
-     - 59 ps
+     - 0.861 ns
+     - 0.861 ns
+     - 0.878 ns
+     - 0.878 ns
+     - 0.822 ns
+     - 57 ps
    * - fast
-     - 0.628 ns
-     - 0.628 ns
-     - 0.645 ns
-     - 0.645 ns
-     - 0.598 ns
-     - 47 ps
+     - 0.620 ns
+     - 0.620 ns
+     - 0.636 ns
+     - 0.636 ns
+     - 0.592 ns
+     - 45 ps
 
 The top's tap is reached earliest at every corner, because its arm buffer stands 6 um from the centre and drives
 one tap buffer, where the side arms drive 425 um of wire and two tap buffers. The difference does not reach the
-registers, because the delay chain is trimmed against the registers' mean arrival. The east taps are about 17 ps
+registers, because the delay chain is trimmed against the registers' mean arrival. The east taps are about 16 ps
 later than the west ones.

@@ -38,8 +38,8 @@ Clock entry
 for the top logic). The insertion delay from the ``clk`` pin to the latest register of either level is limited to
 5.1 ns. ``ring_clk`` is asynchronous to ``clk`` and has its own tree.
 
-The figures below are from flat timing of both levels, each with its own extracted parasitics, on the second pass
-layouts (runs/r10_second_pass.rst).
+The figures below are from flat timing of both levels, each with its own extracted parasitics, on the closure
+layouts (runs/r11_closure.rst).
 
 .. list-table::
    :header-rows: 1
@@ -50,17 +50,17 @@ layouts (runs/r10_second_pass.rst).
      - Insertion delay (latest register)
      - Mean latency of the top's registers
    * - slow
-     - 1.244 to 1.322 ns
-     - 4.294 ns
-     - 3.723 ns
+     - 1.239 to 1.315 ns
+     - 4.241 ns
+     - 3.726 ns
    * - typical
-     - 0.827 to 0.887 ns
-     - 2.806 ns
-     - 2.407 ns
+     - 0.822 to 0.878 ns
+     - 2.757 ns
+     - 2.408 ns
    * - fast
-     - 0.598 to 0.645 ns
-     - 1.993 ns
-     - 1.693 ns
+     - 0.592 to 0.636 ns
+     - 1.952 ns
+     - 1.692 ns
 
 Port budgets
 ------------
@@ -122,40 +122,40 @@ The port slacks from flat timing, with the ports against that reference (clock u
      - Hold, out
    * - slow
      - ``s_axis_*``
-     - 0.125 ns
-     - 0.432 ns
-     - 3.322 ns
-     - 1.272 ns
+     - 0.414 ns
+     - 0.363 ns
+     - 2.704 ns
+     - 1.742 ns
    * - slow
      - ``m_axis_*``
-     - 0.512 ns
-     - 0.666 ns
-     - 1.846 ns
-     - 0.512 ns
+     - 0.416 ns
+     - 0.499 ns
+     - 1.681 ns
+     - 0.490 ns
    * - typical
      - ``s_axis_*``
-     - 1.925 ns
-     - 0.226 ns
-     - 3.909 ns
-     - 0.775 ns
+     - 2.116 ns
+     - 0.203 ns
+     - 3.590 ns
+     - 1.000 ns
    * - typical
      - ``m_axis_*``
-     - 1.846 ns
-     - 0.387 ns
-     - 2.568 ns
-     - 0.298 ns
+     - 1.792 ns
+     - 0.278 ns
+     - 2.483 ns
+     - 0.290 ns
    * - fast
      - ``s_axis_*``
-     - 2.930 ns
-     - 0.107 ns
-     - 4.256 ns
-     - 0.509 ns
+     - 3.082 ns
+     - 0.121 ns
+     - 4.119 ns
+     - 0.595 ns
    * - fast
      - ``m_axis_*``
-     - 2.629 ns
-     - 0.236 ns
-     - 3.013 ns
-     - 0.176 ns
+     - 2.612 ns
+     - 0.160 ns
+     - 2.879 ns
+     - 0.175 ns
 
 The allowed error of the neighbours' register clock against the reference follows from it:
 
@@ -169,26 +169,26 @@ The allowed error of the neighbours' register clock against the reference follow
      - Decoder early
      - Decoder late
    * - slow
-     - 0.432 ns
-     - 0.125 ns
-     - 0.666 ns
-     - 0.512 ns
+     - 0.363 ns
+     - 0.414 ns
+     - 0.499 ns
+     - 0.416 ns
    * - typical
-     - 0.226 ns
-     - 0.775 ns
-     - 0.387 ns
-     - 0.298 ns
+     - 0.203 ns
+     - 1.000 ns
+     - 0.278 ns
+     - 0.290 ns
    * - fast
-     - 0.107 ns
-     - 0.509 ns
-     - 0.236 ns
-     - 0.176 ns
+     - 0.121 ns
+     - 0.595 ns
+     - 0.160 ns
+     - 0.175 ns
 
-Note that these allowances are the margins of the second pass layouts and change with each layout. The figures
+Note that these allowances are the margins of the closure layouts and change with each layout. The figures
 against an ideal ``clk`` edge at the port are reported by the flat timing script for information only. There the
 stream budgets do not hold, because the whole insertion delay falls on them: at the slow corner the outputs miss
-setup by 2.064 ns (``m_axis_*``) and 0.587 ns (``s_axis_tready``), and the inputs miss hold by 3.104 ns
-(``s_axis_*``) and 2.871 ns (``m_axis_tready``).
+setup by 2.231 ns (``m_axis_*``) and 1.208 ns (``s_axis_tready``), and the inputs miss hold by 3.177 ns
+(``s_axis_*``) and 3.040 ns (``m_axis_tready``).
 
 Resets
 ------
