@@ -78,10 +78,9 @@ passed on both levels.
      - The top's tree is built to the partition's clock-pin-to-register latency, the 0.8 ns is shared as 0.15 +
        0.15 + 0.5, and hold between the levels includes the latency difference.
      - flat timing script (``make flat-timing``)
-     - measured on the routed layouts of the second pass: the top's flops 2.479 ns below their tap and the
-       partitions' 2.563 ns, a difference of 0.084 ns (slow), 0.072 ns (fast), 0.087 ns (typical); the delay
-       chain below the top's tap is trimmed against the partition views' latency in the ECO stage
-       (runs/r07_top_clock_and_route.rst, runs/r10_second_pass.rst)
+     - measured on the closure layouts: the top's flops 2.487 ns below their tap and the partitions' 2.526 ns, a
+       difference of 0.039 ns (slow), 0.060 ns (typical), 0.055 ns (fast); the delay chain below the top's tap is
+       trimmed against the partition views' latency in the ECO stage (runs/r11_closure.rst)
    * - DR-9
      - About 72 general 8x8 multipliers and 2,500 scan flops could put the partition at 25,000 to 30,000 cells and
        1.78 mm2.
@@ -95,24 +94,22 @@ passed on both levels.
      - medium
      - Every DOUT goes straight into a register at the pin edge, and hold is repaired at both corners.
      - placement
-     - hold is repaired at both corners after the tree, at global route and in the ECO of both levels; at
-       sign-off of the second pass hold holds (+0.086 ns in the partition), and every SRAM output is within
-       64 fF once the ECO buffers those whose loads lie over 150 um away. The registers that take DOUT are
-       not all at the pin edge: one reads it 200 um away, and its read path missed setup by 0.074 ns in one
-       ECO variant of the second pass (runs/r10_second_pass.rst)
+     - every register that takes an SRAM output is fixed beside its pin by the floorplan script (the farthest
+       28.7 um away in the partition) and the SRAM read paths have 0.955 to 1.134 ns of setup slack in the closure
+       partition and 3.243 ns or more in the top, against -0.074 ns in one ECO variant of the second pass; hold and
+       the 64 fF output limit hold at sign-off (runs/r11_closure.rst)
    * - R2-1
      - The stream output budget of 4.3 ns leaves 4.40 ns from the ``clk`` pin, which an insertion delay near the
        5.1 ns limit uses up before any data path.
      - high
-     - Port budgets count from the mean register clock arrival, as sign-off measures them, and the integration
-       notes ask for matched neighbour clocks. The project targets 3.3 ns insertion at the slow corner. The flat
-       timing script also reports the stream ports from the ``clk`` pin.
+     - Port budgets count from the mean clock arrival at the top's own registers, as sign-off measures them, and
+       the integration notes publish that latency with the neighbours' tolerance (C-3). The flat timing script
+       judges the ports from that reference and reports them from the ``clk`` pin for information.
      - flat timing script (``make flat-timing``)
-     - measured in the second pass: insertion delay 4.294 ns (slow), above the 3.3 ns project target and within
-       the 5.1 ns limit. From the ``clk`` pin the stream outputs miss their budgets by 2.064 ns (``m_axis_*``)
-       and 0.587 ns (``s_axis_tready``) at the slow corner, and the inputs' hold by 3.104 ns (``s_axis_*``) and
-       2.871 ns (``m_axis_tready``); against the mean register arrival, as the port budgets are specified,
-       sign-off's timing holds except one ``s_axis_tvalid`` path, -0.049 ns (runs/r10_second_pass.rst)
+     - measured on the closure layouts: insertion delay 4.241 ns (slow), within the 5.1 ns limit; every stream
+       port meets its budget from the mean arrival at the top's registers. From the ``clk`` pin, for information,
+       the outputs would miss setup by 2.231 ns (``m_axis_*``) and 1.208 ns (``s_axis_tready``) at the slow corner
+       (runs/r11_closure.rst)
    * - R2-2
      - With the output stalled and short bursts or no-sync windows, more than 8 windows could be in flight while
        the queue still had room, and the record FIFO overflowed.
@@ -142,5 +139,36 @@ passed on both levels.
      - Every register of both levels lies within one 0.65 ns window of latency from its tap at each corner,
        leaving 0.15 ns for the tap spread.
      - flat timing script (``make flat-timing``)
-     - measured in the second pass: 0.476 ns window (slow), 0.245 ns (fast), 0.322 ns (typical), with tap spreads
-       of 78, 47 and 59 ps
+     - measured on the closure layouts: 0.444 ns window (slow), 0.285 ns (typical), 0.210 ns (fast), with tap
+       spreads of 76, 57 and 45 ps (runs/r11_closure.rst)
+   * - C-1
+     - Lanes 0 and 4 of the timing search compute the same reference select, and Yosys ``opt_merge`` merged their
+       ``ref_sel_q`` registers (6 flops for 5 lanes), so one register drove the sample multiplexers of two lanes
+       (-0.007 ns at sign-off of the second pass).
+     - high
+     - ``ref_sel_q`` carries a keep attribute, and synthesis keeps every register whose output the RTL marks so.
+       The change was proved equal to the frozen module.
+     - ``make check-kept-registers`` (10 flops) and its failing case (6 flops without the attribute),
+       ``make equiv-rtl``
+     - measured: 10 ``ref_sel_q`` flops in the closure netlist against 6 before; setup holds at sign-off of the
+       closure partition (runs/r11_closure.rst)
+   * - C-2
+     - The ECO rerouted the whole block after its repair and its slack moved by 0.15 to 0.17 ns at sign-off. The
+       incremental global route of this OpenROAD leaves diagonal guides on a routed database (DRT-1010).
+     - high
+     - The ECO times the extraction scaled as sign-off scales it, with a 0.17 ns setup margin, and keeps the full
+       reroute. A sizing stage (``10_size``) extracts the rerouted layout again and resizes failing paths, rerouting
+       after each round. Each routed layout is written before it is extracted, since extraction drops the router's
+       patches, and ``adjust_rc`` is set back to 1 after each scaled extraction.
+     - ECO and ``10_size`` logs against sign-off (runs/r11_closure.rst)
+     - @@C2@@
+   * - C-3
+     - The integration notes gave the 4.3 ns insertion delay to the latest flop as the clock latency, while the
+       port budgets count from the mean arrival at the top's own registers, about 0.5 ns earlier.
+     - medium
+     - The integration notes publish the mean arrival at the top's own registers from the ``clk`` pin at each
+       corner, with the neighbours' tolerance, and the flat timing script judges the ports from that reference.
+     - ``make flat-timing``, doc/integration.rst
+     - measured on the closure layouts: 3.726, 2.408 and 1.692 ns at the slow, typical and fast corners, published
+       with the tolerances in doc/integration.rst; every stream port meets its budget from that reference (the
+       least margin is +0.121 ns, ``s_axis_*`` input hold at the fast corner)

@@ -140,3 +140,58 @@ the extraction; the nets it changes carry no wires until the reroute.
 The full reroute costs 0.17 to 0.44 ns against what the repair read, more than any margin the repair can keep
 without overbuilding. Sizing in place after the reroute changes no net, and its own reroute moved the slack by 0.076 ns
 (partition) and 0.041 ns (top).
+
+Clean run
+---------
+
+``make signoff`` ran from a fresh clone of commit 9b95e5f with an empty build folder (started 13:54). It built
+the partition from RTL to its views, the top on it, and ran the project's own checks, all of which passed (flat
+timing 84 of 84 judgements over three corners and both modes, scan shift with the new chain order, four-state,
+TopMetal2 spacing, floorplan, lane registers, hold cells 1.89% and 1.46%). The partition's sign-off run passed
+26 checks, among them slack (39 of 39), gatesim (22 of 22), rtl (7 of 7), lvs, ir and bench, and failed
+crossings (the two unnamed settings bits had new names) and routing (the minimum-area errors above); DRC was
+still running when the run was stopped at 16:28 with 54,661 minimum-area and 3 spacing errors found, so that the
+machine could build the corrected layouts. The top's sign-off run of that clone did not start. The partition
+layout of the clean run is the same as the one first built in the working folder, stage by stage.
+
+The corrected layouts were built in the working folder from the clean run's routed partition (stage 8) with the
+ECO and sizing scripts of this record. To save half an hour, the top was built from its link stage on a copy of
+the partition's views written before the partition's sizing stage: the abstract is the same file, and the
+partition latency that the top's tree is trimmed to was 2.5840 ns there against 2.5841 ns in the final views.
+Sign-off and flat timing of the top read the final partition views and layout. Sign-off of both
+started from those files (below). ``make signoff`` has therefore still not given a sign-off verdict in one go;
+the stages that changed since the clean run are the ECO, the new sizing stage and the crossing entries.
+
+Layout figures
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``demod_part``
+     - ``neiva_demod``
+   * - die
+     - 1,885.44 x 1,387.26 um (2,615,577 um2)
+     - 3,829 x 3,066 um
+   * - SRAM output registers fixed at the pins
+     - 176, the farthest 28.7 um from its pin
+     - 80
+   * - global route overflow
+     - 0
+     - 0
+   * - worst SRAM read path (slow, scaled extraction)
+     - +0.955 ns (``u_smp_a``), was -0.074 ns in layout 2d
+     - +3.243 ns (``u_cand``)
+   * - ``u_cand`` output register to ``m_axis_tuser`` (slow)
+     - n/a
+     - +1.498 ns, so no separate output register is needed
+   * - flat timing, slow / typical / fast
+     - setup +0.410 / +1.792 / +2.612 ns, hold +0.243 / +0.159 / +0.089 ns
+     - same run
+
+Flat timing of the closure layouts (``make flat-timing``, all four partition contexts, both modes): tap spread 76,
+57 and 45 ps; insertion delay 4.241, 2.757 and 1.952 ns; skew 0.385 ns in each partition, 0.323 ns in the top
+and 0.520 ns across the block (slow); mean latency difference 0.039 ns; latency window 0.444 ns; the top's
+registers 3.726 ns from the ``clk`` pin at the slow corner. Every judgement passes in both modes. The excerpt is
+runs/r11_flat_excerpt.rst.
