@@ -384,8 +384,8 @@ check-kept-registers-fails:
 	  > $(KEPT_FAILS_DIR)/check.log
 	grep -E '^FAIL: kept registers .*: [0-9]+ flops' $(KEPT_FAILS_DIR)/check.log
 
-# RTL changes after a freeze are proved equivalent to the frozen modules.
-RTL_FREEZE_PREVIOUS := fd20525
+# RTL changes after a freeze are proved equivalent to the frozen modules, kept as they were at commit fd20525.
+RTL_FREEZE_PREVIOUS := tests/cases/frozen_fd20525
 RTL_CHANGED_MODULES := dispatch sync_search
 equiv-rtl:
 	for module in $(RTL_CHANGED_MODULES); do scripts/equiv_rtl.sh $(RTL_FREEZE_PREVIOUS) $$module || exit 1; done

@@ -1,15 +1,17 @@
 #!/bin/bash
-# Proves an RTL module equivalent to its copy at the frozen commit (Yosys equiv_make, equiv_simple, equiv_induct).
-# Usage: scripts/equiv_rtl.sh COMMIT MODULE [SED_SCRIPT]; SED_SCRIPT changes the current copy before the proof.
+# Proves an RTL module equivalent to its frozen copy (Yosys equiv_make, equiv_simple, equiv_induct).
+# Usage: scripts/equiv_rtl.sh FROZEN_DIR MODULE [SED_SCRIPT]; FROZEN_DIR holds MODULE.sv as frozen, and SED_SCRIPT
+# changes the current copy before the proof.
 set -euo pipefail
 
-commit=$1
+frozen_dir=$1
 module=$2
 mutation=${3:-}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-git show "$commit:rtl/$module.sv" | sed -E "s/^module $module\b/module ${module}_frozen/" > "$work/frozen.sv"
+[ -f "$frozen_dir/$module.sv" ] || { echo "EQUIV FAIL: no frozen copy $frozen_dir/$module.sv"; exit 1; }
+sed -E "s/^module $module\b/module ${module}_frozen/" "$frozen_dir/$module.sv" > "$work/frozen.sv"
 cp "rtl/$module.sv" "$work/current.sv"
 if [ -n "$mutation" ]; then
   sed -i -e "$mutation" "$work/current.sv"
@@ -35,8 +37,8 @@ yosys -q -l "$work/equiv.log" -p "\
   equiv_simple -seq 2; equiv_induct; equiv_status -assert\
 " > /dev/null 2>&1 || {
   grep -E 'Found [0-9]+ unproven|ERROR' "$work/equiv.log" | head -5
-  echo "EQUIV FAIL: $module against $commit"
+  echo "EQUIV FAIL: $module against $frozen_dir"
   exit 1
 }
 grep -E 'Found [0-9]+ \$equiv cells' "$work/equiv.log" | tail -1
-echo "EQUIV PASS: $module against $commit"
+echo "EQUIV PASS: $module against $frozen_dir"
