@@ -228,24 +228,34 @@ function.
      - Each partition
      - Top segment
      - Length
-   * - 0 and 3
+   * - 0
      - ``clk``
      - 834
      - 123
      - 3,459
-   * - 1, 2, 4, 5 and 6
+   * - 1, 5 and 6
+     - ``clk``
+     - 835
+     - 124
+     - 3,464
+   * - 2 and 4
      - ``clk``
      - 834
      - 124
      - 3,460
+   * - 3
+     - ``clk``
+     - 835
+     - 123
+     - 3,463
    * - 7
      - ``ring_clk``
      - 252
      - 237
      - 1,245
 
-The lengths are from the scan shift simulation on the final netlists of the second pass partition and a
-top built on it with this chain order. After ``length`` shift cycles, ``scan_out[i]`` shows the bit that entered at ``scan_in[i]``, with no inversion.
+The lengths are from the scan shift simulation on the final netlists of the closure layouts
+(runs/r11_closure.rst). After ``length`` shift cycles, ``scan_out[i]`` shows the bit that entered at ``scan_in[i]``, with no inversion.
 
 Power
 -----
