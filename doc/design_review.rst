@@ -161,7 +161,9 @@ passed on both levels.
        after each round. Each routed layout is written before it is extracted, since extraction drops the router's
        patches, and ``adjust_rc`` is set back to 1 after each scaled extraction.
      - ECO and ``10_size`` logs against sign-off (runs/r11_closure.rst)
-     - @@C2@@
+     - measured (runs/r11_closure.rst): the full reroute moved the slack by 0.17 ns (partition) and 0.44 ns (top)
+       against the repair's reading; two sizing rounds brought the partition to +0.057 ns and the top to +0.155 ns,
+       and sign-off measured the partition at +0.057 ns setup and +0.107 ns hold, and passed the top's slack
    * - C-3
      - The integration notes gave the 4.3 ns insertion delay to the latest flop as the clock latency, while the
        port budgets count from the mean arrival at the top's own registers, about 0.5 ns earlier.

@@ -1,5 +1,5 @@
 Closure pass: lane registers, SRAM output registers, round robin, scan order, ECO extraction
-===========================================================================================
+============================================================================================
 
 The second pass (runs/r10_second_pass.rst) left both levels a few tens of picoseconds short of setup, the top's
 equivalence and RTL comparison open on rewired partition scan pins, and the mutant scores under 85%. This pass
@@ -134,8 +134,8 @@ the extraction; the nets it changes carry no wires until the reroute.
      - +0.057 / +0.107 ns
      - +0.155 / +0.091 ns
    * - sign-off
-     - @@PSLACK@@
-     - @@TSLACK@@
+     - +0.057 / +0.107 ns
+     - passes, 39 of 39 items
 
 The full reroute costs 0.17 to 0.44 ns against what the repair read, more than any margin the repair can keep
 without overbuilding. Sizing in place after the reroute changes no net, and its own reroute moved the slack by 0.076 ns
@@ -195,3 +195,20 @@ Flat timing of the closure layouts (``make flat-timing``, all four partition con
 and 0.520 ns across the block (slow); mean latency difference 0.039 ns; latency window 0.444 ns; the top's
 registers 3.726 ns from the ``clk`` pin at the slow corner. Every judgement passes in both modes. The excerpt is
 runs/r11_flat_excerpt.rst.
+
+Sign-off
+--------
+
+``signoff run --record`` (signoff 1.6d, ``-j 8`` on the partition, ``-j 6`` on the top) ran in full on both
+closure layouts, both modes, started together at 16:49.
+
+- ``demod_part``: ``SIGNOFF OPEN``, 28 passed, open mutants (24 of 30, listed). Setup +0.057 ns (slow), hold
+  +0.107 ns (fast), the 10_size stage's reading to the picosecond; DRC 3 of 3 in 4,823 s, LVS 12 of 12, routing
+  6 of 6, crossings 8 of 8, rtl 7 of 7, gatesim 22 of 22, IR drop 0.099% (1.18 mV), 50.0 mW, 46,403 logic cells
+  (46,448 synthesised), 61,697 placed, 980,547 um2 of cells at 56.9%, die 2,615,595 um2 (goal 2,640,000).
+- ``neiva_demod``: every check that had finished when this record was written passed, among them equiv and rtl
+  (6 of 6 each), crossings 9 of 9, slack 39 of 39, electrical, routing, ir, gatesim 22 of 22, mutants (27 of
+  30) and bench; DRC and LVS were still running. Its levels check ran while the partition's run had no report, and
+  ``signoff run --only levels`` afterwards reads OPEN, since the partition's open item is listed.
+
+Not done: ``signoff run --release`` on the closure layouts, and a verdict of ``make signoff`` in one go.

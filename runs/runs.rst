@@ -116,3 +116,31 @@ corners. Overflow and DRC are not measured before routing.
      - 0
      - 0 (sign-off decks, both levels)
      - partition SIGNOFF FAIL on the 7 ps setup miss alone, mutants open, and SIGNOFF OPEN with the miss listed; top SIGNOFF FAIL on levels alone (25 passed), four open items
+   * - r11_closure (clean run)
+     - both
+     - ``make signoff`` from a fresh clone, commit 9b95e5f: both levels to GDS, own checks, the partition's sign-off;
+       stopped in that DRC
+     - +0.399 (flat, slow)
+     - 0
+     - +0.253 (flat, slow)
+     - 0
+     - partition: 8,800 Metal2 minimum-area errors in the router's check, 54,661 in DRC when stopped
+     - every own check passed; partition sign-off failed crossings and routing
+   * - r11_closure
+     - demod_part
+     - ECO with scaled extraction and 0.17 ns margin, two sizing rounds, GDS, ``signoff run --record``
+     - +0.057 (sign-off)
+     - 0
+     - +0.107 (sign-off, fast)
+     - 0
+     - 0 (sign-off decks)
+     - SIGNOFF OPEN: 28 passed, open mutants (24 of 30); 980,547 um2 of cells, 56.9%, 50.0 mW, IR 0.099%
+   * - r11_closure
+     - neiva_demod
+     - top on the closure partition, ECO and two sizing rounds, GDS, ``signoff run --record``
+     - +0.155 (own extraction); sign-off passes
+     - 0
+     - +0.091 (own extraction)
+     - 0
+     - router clean; sign-off DRC running at the record
+     - every finished check passed, levels OPEN on the partition

@@ -2,19 +2,19 @@ name,figure,value
 demod_part,bench_cycles,30235
 demod_part,bench_window_cycles,3857
 demod_part,bench_window_interval_cycles,1024
-demod_part,cell_area_um2,988333
-demod_part,core_area_um2,2.59472e+06
-demod_part,die_area_um2,2.61426e+06
-demod_part,excepted_endpoints,2462
+demod_part,cell_area_um2,980547
+demod_part,core_area_um2,2.59604e+06
+demod_part,die_area_um2,2.6156e+06
+demod_part,excepted_endpoints,2472
 demod_part,exceptions,22
-demod_part,hold_slack_ns,0.086096
+demod_part,hold_slack_ns,0.106968
 demod_part,max_delays_ns,48.695
 demod_part,period_ns,8.695
-demod_part,power_mw,49.4554
-demod_part,setup_slack_ns,-0.007359
-demod_part,synth_cells,46489
-demod_part,timed_endpoints,26988
-demod_part,wire_length_um,2.61152e+06
+demod_part,power_mw,50.0123
+demod_part,setup_slack_ns,0.056669
+demod_part,synth_cells,46448
+demod_part,timed_endpoints,27009
+demod_part,wire_length_um,2.90495e+06
 neiva_demod,bench_cycles,30235
 neiva_demod,bench_window_cycles,3857
 neiva_demod,bench_window_interval_cycles,1024
