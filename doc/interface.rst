@@ -661,6 +661,10 @@ Competing requests
      - The read returns one whole copy, old or new, never a mix.
    * - A write to ``BURST_BITS`` while a window loads
      - Applies from the next window that starts after the transfer.
+   * - A ring write to any setting while a window runs in a partition
+     - The running window keeps the ``BURST_BITS`` and ``SYNC_THRESHOLD`` it took at its first loaded beat; the
+       new values apply from the next window that starts after the transfer. ``PART_ENABLE`` applies to the next
+       choice of partition (see below for the cycle in which a first beat is accepted).
    * - A partition disabled while it holds a window
      - It completes the window and its result leaves in order. It gets no new window.
    * - Every partition disabled
@@ -671,9 +675,17 @@ Competing requests
    * - Two windows' results ready at once
      - The collector takes them in window order. A later window's partition holds its result with
        ``soft_ready`` at 0 until the older result has been taken.
+   * - Two partitions sending their last ``soft_data`` word in one cycle
+     - Cannot occur. ``soft_ready`` is 1 only to the partition holding the oldest window whose result has not
+       been taken, and a partition sends a word only 2 cycles after its ``soft_ready`` was 1, so results reach the
+       soft FIFO one after the other in window order and the partitions become free in that order.
    * - Soft FIFO full (``m_axis_tready`` held low)
      - ``soft_ready`` falls, the partition at the collect pointer stalls its readout and stays busy, and nothing is
        lost. First beats stop once no partition is free.
+   * - Candidate queue full as a first beat is offered
+     - Cannot occur while the record FIFO limits the block to 8 windows in flight, since the queue then holds at
+       most 8 descriptors. A free queue entry is still one of the conditions for ``s_axis_tready``, so a first
+       beat offered into a full queue would wait with ``s_axis_tready`` at 0 and no descriptor would be lost.
    * - Record FIFO full (8 windows in flight)
      - No first beat is accepted until a record leaves at ``axis_out``, even while the candidate queue has room.
    * - A partition becoming free in the cycle a first beat is offered
