@@ -439,4 +439,4 @@ own-checks: $(OWN_CHECKS)
 
 # Each own check refuses a bad input.
 own-checks-fail: scan-sim-fails four-state-fails flat-timing-fails check-tm2-spacing-fails check-floorplan-fails \
-  check-kept-registers-fails equiv-rtl-fails check-hold-buffers-fails block-image-fails
+  check-kept-registers-fails equiv-rtl-fails check-hold-buffers-fails block-image-fails flat-excerpt-fails

@@ -38,29 +38,11 @@ Clock entry
 for the top logic). The insertion delay from the ``clk`` pin to the latest register of either level is limited to
 5.1 ns. ``ring_clk`` is asynchronous to ``clk`` and has its own tree.
 
-The figures below are from flat timing of both levels, each with its own extracted parasitics, on the closure
-layouts (runs/r11_closure.rst).
+The figures below are from flat timing of both levels, each with its own extracted parasitics. The tables of this
+section are generated (``make integration-timing``) and name the layouts they were read from.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Corner
-     - H-tree to the taps
-     - Insertion delay (latest register)
-     - Mean latency of the top's registers
-   * - slow
-     - 1.239 to 1.315 ns
-     - 4.241 ns
-     - 3.726 ns
-   * - typical
-     - 0.822 to 0.878 ns
-     - 2.757 ns
-     - 2.408 ns
-   * - fast
-     - 0.592 to 0.636 ns
-     - 1.952 ns
-     - 1.692 ns
+.. include:: integration_timing.inc
+   :end-before: .. end of the clock figures
 
 Port budgets
 ------------
@@ -108,87 +90,12 @@ by t takes t from the input hold slack and the output setup slack. The allowed e
 two slacks on each side, provided that the neighbour meets its own side of the budgets (clock to output and wire
 within the input delay, wire and setup within the output delay).
 
-The port slacks from flat timing, with the ports against that reference (clock uncertainty included):
+.. include:: integration_timing.inc
+   :start-after: .. end of the clock figures
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 14 14 14 14
-
-   * - Corner
-     - Ports
-     - Setup, in
-     - Hold, in
-     - Setup, out
-     - Hold, out
-   * - slow
-     - ``s_axis_*``
-     - 0.414 ns
-     - 0.363 ns
-     - 2.704 ns
-     - 1.742 ns
-   * - slow
-     - ``m_axis_*``
-     - 0.416 ns
-     - 0.499 ns
-     - 1.681 ns
-     - 0.490 ns
-   * - typical
-     - ``s_axis_*``
-     - 2.116 ns
-     - 0.203 ns
-     - 3.590 ns
-     - 1.000 ns
-   * - typical
-     - ``m_axis_*``
-     - 1.792 ns
-     - 0.278 ns
-     - 2.483 ns
-     - 0.290 ns
-   * - fast
-     - ``s_axis_*``
-     - 3.082 ns
-     - 0.121 ns
-     - 4.119 ns
-     - 0.595 ns
-   * - fast
-     - ``m_axis_*``
-     - 2.612 ns
-     - 0.160 ns
-     - 2.879 ns
-     - 0.175 ns
-
-The allowed error of the neighbours' register clock against the reference follows from it:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - Corner
-     - Channelizer early
-     - Channelizer late
-     - Decoder early
-     - Decoder late
-   * - slow
-     - 0.363 ns
-     - 0.414 ns
-     - 0.499 ns
-     - 0.416 ns
-   * - typical
-     - 0.203 ns
-     - 1.000 ns
-     - 0.278 ns
-     - 0.290 ns
-   * - fast
-     - 0.121 ns
-     - 0.595 ns
-     - 0.160 ns
-     - 0.175 ns
-
-Note that these allowances are the margins of the closure layouts and change with each layout. The figures
-against an ideal ``clk`` edge at the port are reported by the flat timing script for information only. There the
-stream budgets do not hold, because the whole insertion delay falls on them: at the slow corner the outputs miss
-setup by 2.231 ns (``m_axis_*``) and 1.208 ns (``s_axis_tready``), and the inputs miss hold by 3.177 ns
-(``s_axis_*``) and 3.040 ns (``m_axis_tready``).
+These allowances are the margins of the layouts named above and change with each layout. The figures against an
+ideal ``clk`` edge at the port, in the last table, are for information only. There the stream budgets do not hold,
+because the whole insertion delay falls on them.
 
 Resets
 ------

@@ -50,7 +50,7 @@ flat-timing-fails: $(FLAT_INPUTS) flow/lib/flat_timing.tcl
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(corner)$(if $(filter func,$(mode)),,_$(mode))))
 FLAT_EXCERPT = python3 scripts/flat_excerpt.py --runs "$(FLAT_RUNS)"
 
-.PHONY: flat-excerpt flat-excerpt-fails budgets-slack
+.PHONY: flat-excerpt flat-excerpt-fails budgets-slack integration-timing
 
 flat-excerpt: scripts/flat_excerpt.py
 	$(FLAT_EXCERPT) $(FLAT_DIR) --output $(FLAT_DIR)/excerpt.rst
@@ -59,14 +59,21 @@ budgets-slack: scripts/flat_excerpt.py
 	$(if $(FLAT_LAYOUTS),,$(error FLAT_LAYOUTS must name the layouts of the flat timing run))
 	$(FLAT_EXCERPT) $(FLAT_DIR) --layouts "$(FLAT_LAYOUTS)" --slack-table doc/budgets_slack.inc
 
+# The clock latency, stream port slack and neighbour tolerance tables of the integration notes.
+integration-timing: scripts/flat_excerpt.py
+	$(if $(FLAT_LAYOUTS),,$(error FLAT_LAYOUTS must name the layouts of the flat timing run))
+	$(FLAT_EXCERPT) $(FLAT_DIR) --layouts "$(FLAT_LAYOUTS)" --integration-table doc/integration_timing.inc
+
 # Copies of a complete flat-timing folder, one without its last log and one with its first log cut before the port
-# groups; the excerpt must refuse both.
+# groups; the excerpt must refuse both. A third copy without the stream port lines against the clk pin must stop
+# the integration tables.
 FLAT_EXCERPT_FAILS := $(FLAT_DIR)/excerpt_fails
 flat-excerpt-fails: scripts/flat_excerpt.py
 	rm -rf $(FLAT_EXCERPT_FAILS)
-	mkdir -p $(FLAT_EXCERPT_FAILS)/missing $(FLAT_EXCERPT_FAILS)/truncated
+	mkdir -p $(FLAT_EXCERPT_FAILS)/missing $(FLAT_EXCERPT_FAILS)/truncated $(FLAT_EXCERPT_FAILS)/nopin
 	cp $(FLAT_DIR)/*.log $(FLAT_DIR)/*.rpt $(FLAT_DIR)/summary.txt $(FLAT_EXCERPT_FAILS)/missing
 	cp $(FLAT_DIR)/*.log $(FLAT_DIR)/*.rpt $(FLAT_DIR)/summary.txt $(FLAT_EXCERPT_FAILS)/truncated
+	cp $(FLAT_DIR)/*.log $(FLAT_DIR)/*.rpt $(FLAT_DIR)/summary.txt $(FLAT_EXCERPT_FAILS)/nopin
 	rm $(FLAT_EXCERPT_FAILS)/missing/$(lastword $(FLAT_RUNS)).log
 	sed -i '/ port u_part/,$$d' $(FLAT_EXCERPT_FAILS)/truncated/$(firstword $(FLAT_RUNS)).log
 	! $(FLAT_EXCERPT) $(FLAT_EXCERPT_FAILS)/missing 2> $(FLAT_EXCERPT_FAILS)/missing.err
@@ -74,3 +81,8 @@ flat-excerpt-fails: scripts/flat_excerpt.py
 	! $(FLAT_EXCERPT) $(FLAT_EXCERPT_FAILS)/truncated 2> $(FLAT_EXCERPT_FAILS)/truncated.err
 	grep -E '^flat excerpt: .*/$(firstword $(FLAT_RUNS))\.log: no port group line for u_part0 smp_in' \
 	  $(FLAT_EXCERPT_FAILS)/truncated.err
+	sed -i '/ports against the clk pin/d' $(FLAT_EXCERPT_FAILS)/nopin/typ.log
+	! $(FLAT_EXCERPT) $(FLAT_EXCERPT_FAILS)/nopin --integration-table $(FLAT_EXCERPT_FAILS)/nopin.inc \
+	  2> $(FLAT_EXCERPT_FAILS)/nopin.err
+	grep -E '^flat excerpt: .*/typ\.log: no line for the s_axis in ports against the clk pin$$' \
+	  $(FLAT_EXCERPT_FAILS)/nopin.err

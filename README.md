@@ -94,7 +94,7 @@ signs the design off), Yosys with read_slang, OpenROAD and OpenSTA (`sta`), KLay
 | `make own-checks-fail` | each of the project's own checks refusing a bad input |
 | `make place`, `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make size-LEVEL`, `make final-LEVEL` | the flow up to one stage; each stage reruns only when the content of its inputs changes |
 | `make flat-timing` | timing across both levels in both modes with each level's SPEF, the clock-tree targets, the stream ports from the mean arrival at the top's registers and each partition port group in its four contexts |
-| `make flat-excerpt` | a short excerpt of the flat timing for runs/ |
+| `make flat-excerpt`, `make budgets-slack`, `make integration-timing` | from the flat timing logs: a short excerpt for runs/, the partition port-group slack table of doc/budgets.rst and the clock latency, stream port slack and tolerance tables of doc/integration.rst (the last two with `FLAT_LAYOUTS` naming the layouts) |
 | `make check-tm2-spacing` | TopMetal2 wide-line spacing (TM2.bR) on both GDS files |
 | `make scan-sim` | shifts a pattern through every scan chain of both final netlists (Verilator) and checks the chain order |
 | `make four-state` | four-state gate simulation (Icarus) of both synthesised levels: no control output of the top is unknown after reset |
