@@ -104,40 +104,12 @@ early and late. It comes from the flat timing run of both levels (``make flat-ti
 its own extracted parasitics. The spread of the five tap arrivals is limited to 150 ps (specification, section
 Clock).
 
-**Run: closure layouts, runs/r11_closure.rst** (flat timing, mode func, one corner a session).
+The table is generated with the integration tables (``make integration-timing``) from flat timing in mode func,
+one corner a session; the layouts it was read from are named at the head of the clock figures in
+doc/integration.rst.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
-
-   * - Corner
-     - ``u_part0``
-     - ``u_part1``
-     - ``u_part2``
-     - ``u_part3``
-     - top
-     - Spread
-   * - slow
-     - 1.299 ns
-     - 1.299 ns
-     - 1.315 ns
-     - 1.315 ns
-     - 1.239 ns
-     - 76 ps
-   * - typical
-     - 0.861 ns
-     - 0.861 ns
-     - 0.878 ns
-     - 0.878 ns
-     - 0.822 ns
-     - 57 ps
-   * - fast
-     - 0.620 ns
-     - 0.620 ns
-     - 0.636 ns
-     - 0.636 ns
-     - 0.592 ns
-     - 45 ps
+.. include:: integration_timing.inc
+   :start-after: .. start of the tap arrivals
 
 The top's tap is reached earliest at every corner, because its arm buffer stands 6 um from the centre and drives
 one tap buffer, where the side arms drive 425 um of wire and two tap buffers. The difference does not reach the

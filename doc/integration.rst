@@ -92,6 +92,7 @@ within the input delay, wire and setup within the output delay).
 
 .. include:: integration_timing.inc
    :start-after: .. end of the clock figures
+   :end-before: .. start of the tap arrivals
 
 These allowances are the margins of the layouts named above and change with each layout. The figures against an
 ideal ``clk`` edge at the port, in the last table, are for information only. There the stream budgets do not hold,

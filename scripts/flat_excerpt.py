@@ -348,6 +348,16 @@ def integration_include(results, stream_ports, folder, layouts, corners):
                 row += [f"{setup:.3f} ns", f"{hold:.3f} ns"]
             rows.append(row)
     lines += table(header, rows, [16, 28, 14, 14, 14, 14])
+
+    # Tap arrivals for the H-tree notes.
+    lines += [".. start of the tap arrivals", ""]
+    header = ["Corner"] + [f"``{level}``" if level != "top" else "top" for level in PARTITIONS + ["top"]] + ["Spread"]
+    rows = []
+    for corner in corners:
+        result = results[(corner, "func")]
+        rows.append([corner] + [f"{result['taps'][level]:.3f} ns" for level in PARTITIONS + ["top"]] +
+                    [f"{result['tap_spread'] * 1000:.0f} ps"])
+    lines += table(header, rows, [22, 13, 13, 13, 13, 13, 13])
     return lines
 
 
