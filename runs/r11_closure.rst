@@ -210,5 +210,9 @@ closure layouts, both modes, started together at 16:49.
   (6 of 6 each), crossings 9 of 9, slack 39 of 39, electrical, routing, ir, gatesim 22 of 22, mutants (27 of
   30) and bench; DRC and LVS were still running. Its levels check ran while the partition's run had no report, and
   ``signoff run --only levels`` afterwards reads OPEN, since the partition's open item is listed.
+- The top's DRC and LVS were run again on the same layouts with ``signoff run --only drc,lvs -j 6`` (own output
+  folder), started at 19:20 on the next day: LVS 12 of 12 items passed in 2,358 s and DRC 3 of 3 in 3,988 s
+  (verdict PARTIAL, as for every ``--only`` run). With these, every check of the top has passed on the closure
+  layouts except levels, which stays open on the partition's mutant score.
 
 Not done: ``signoff run --release`` on the closure layouts, and a verdict of ``make signoff`` in one go.
