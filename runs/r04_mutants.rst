@@ -71,3 +71,21 @@ Remaining survivors and why no test was written for them (reasoned from the RTL,
    * - partition control 105
      - abort condition inverted for ``ro_sync``
      - needs an early TLAST in the single cycle in which the frequency estimate starts; no such test yet
+
+Partition survivors, a later look (closure, runs/r11_closure.rst)
+-----------------------------------------------------------------
+
+The partition's draw has not moved since this record: the same six survivors in the closure layouts' sign-off run.
+Three further ways to the bar were tried or read:
+
+- ``mag_lane1_q`` (survivor 26) is a six-stage delay line beside ``mag_freq_q``; the mutant leaves its last stage
+  at its power-up value. With that value at 1, ``mag2p`` and ``mag2m`` are written on every frequency-pass
+  magnitude, and those are lane 1's only, so no output changes; the bench cannot start the flop at 0.
+- The traceback (survivor 7) raises ``tb_done`` two cycles after its last soft write, so the shortened hold
+  still covers every write of the phase, and the registers that the hold would clear after a reset carry an
+  asynchronous reset or are qualified by one.
+- ``signoff run --only mutants`` with ``patience = 4`` in a scratch copy of the configuration (not committed): the
+  same draw and the same six survivors. Its logs show each survivor's analysis stopped at its CPU limit (15 s for
+  the analysis that sets aside idle RAM pins and unused reads, 20 s for the equivalence proof) with no verdict, as
+  before; survivor 18's analysis found an output that differs in the third frame from a start of zeros, which
+  the bench's all-ones start and the top node's reset hide.
