@@ -87,5 +87,5 @@ Three further ways to the bar were tried or read:
 - ``signoff run --only mutants`` with ``patience = 4`` in a scratch copy of the configuration (not committed): the
   same draw and the same six survivors. Its logs show each survivor's analysis stopped at its CPU limit (15 s for
   the analysis that sets aside idle RAM pins and unused reads, 20 s for the equivalence proof) with no verdict, as
-  before; survivor 18's analysis found an output that differs in the third frame from a start of zeros, which
-  the bench's all-ones start and the top node's reset hide.
+  before. Survivor 18's analysis ended with an output that differs in the third frame from a start of zeros,
+  so it is not one to set aside; no port-level test was found for it (see the table above).
