@@ -383,7 +383,7 @@ def main():
             parser.error(f"unknown mode in {name}")
         runs.append((corner, mode))
 
-    folder = os.path.abspath(arguments.folder)
+    folder = os.path.normpath(arguments.folder)
     try:
         results = read_folder(arguments.folder, runs)
         outputs = []
