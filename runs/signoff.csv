@@ -19,16 +19,16 @@ neiva_demod,bench_cycles,30235
 neiva_demod,bench_window_cycles,3857
 neiva_demod,bench_window_interval_cycles,1024
 neiva_demod,block_bursts_per_s,112305
-neiva_demod,cell_area_um2,128287
-neiva_demod,core_area_um2,1.16958e+07
-neiva_demod,die_area_um2,1.17365e+07
-neiva_demod,excepted_endpoints,2128
+neiva_demod,cell_area_um2,127316
+neiva_demod,core_area_um2,1.17017e+07
+neiva_demod,die_area_um2,1.17424e+07
+neiva_demod,excepted_endpoints,2124
 neiva_demod,exceptions,22
-neiva_demod,hold_slack_ns,0.07411
+neiva_demod,hold_slack_ns,0.065739
 neiva_demod,max_delays_ns,48.695
 neiva_demod,period_ns,8.695
-neiva_demod,power_mw,206.72
-neiva_demod,setup_slack_ns,-0.049457
-neiva_demod,synth_cells,3333
-neiva_demod,timed_endpoints,6682
-neiva_demod,wire_length_um,943402
+neiva_demod,power_mw,208.937
+neiva_demod,setup_slack_ns,0.202833
+neiva_demod,synth_cells,3379
+neiva_demod,timed_endpoints,6680
+neiva_demod,wire_length_um,914690
