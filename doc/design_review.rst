@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work. Each finding was shown with a failing case,
 and the plan was fixed. A second reading of the plan gave five more cases (R2-1 to R2-5), and a reading of the
 closure decisions after the second pass three more (C-1 to C-3). Bench runs are named by their ``+test`` argument.
-The status column gives the state after the closure pass (runs/r11_closure.rst), with the bench at 15 of 15 items
-passed on both levels.
+The status column gives the state after the release run (runs/r12_release.rst), whose partition layout equals
+the closure pass's (runs/r11_closure.rst), with the bench at 15 of 15 items passed on both levels.
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +78,9 @@ passed on both levels.
      - The top's tree is built to the partition's clock-pin-to-register latency, the 0.8 ns is shared as 0.15 +
        0.15 + 0.5, and hold between the levels includes the latency difference.
      - flat timing script (``make flat-timing``)
-     - measured on the closure layouts: the top's flops 2.487 ns below their tap and the partitions' 2.526 ns, a
-       difference of 0.039 ns (slow), 0.060 ns (typical), 0.055 ns (fast); the delay chain below the top's tap is
-       trimmed against the partition views' latency in the ECO stage (runs/r11_closure.rst)
+     - measured on the release layouts: the top's flops 2.486 ns below their tap and the partitions' 2.526 ns, a
+       difference of 0.040 ns (slow), 0.061 ns (typical), 0.056 ns (fast); the delay chain below the top's tap is
+       trimmed against the partition views' latency in the ECO stage (runs/r12_release.rst)
    * - DR-9
      - About 72 general 8x8 multipliers and 2,500 scan flops could put the partition at 25,000 to 30,000 cells and
        1.78 mm2.
@@ -106,10 +106,10 @@ passed on both levels.
        the integration notes publish that latency with the neighbours' tolerance (C-3). The flat timing script
        judges the ports from that reference and reports them from the ``clk`` pin for information.
      - flat timing script (``make flat-timing``)
-     - measured on the closure layouts: insertion delay 4.241 ns (slow), within the 5.1 ns limit; every stream
+     - measured on the release layouts: insertion delay 4.223 ns (slow), within the 5.1 ns limit; every stream
        port meets its budget from the mean arrival at the top's registers. From the ``clk`` pin, for information,
-       the outputs would miss setup by 2.231 ns (``m_axis_*``) and 1.208 ns (``s_axis_tready``) at the slow corner
-       (runs/r11_closure.rst)
+       the outputs would miss setup by 2.305 ns (``m_axis_*``) and 1.358 ns (``s_axis_tready``) at the slow corner
+       (runs/r12_release.rst)
    * - R2-2
      - With the output stalled and short bursts or no-sync windows, more than 8 windows could be in flight while
        the queue still had room, and the record FIFO overflowed.
@@ -139,8 +139,8 @@ passed on both levels.
      - Every register of both levels lies within one 0.65 ns window of latency from its tap at each corner,
        leaving 0.15 ns for the tap spread.
      - flat timing script (``make flat-timing``)
-     - measured on the closure layouts: 0.444 ns window (slow), 0.285 ns (typical), 0.210 ns (fast), with tap
-       spreads of 76, 57 and 45 ps (runs/r11_closure.rst)
+     - measured on the release layouts: 0.470 ns window (slow), 0.305 ns (typical), 0.225 ns (fast), with tap
+       spreads of 67, 46 and 35 ps (runs/r12_release.rst)
    * - C-1
      - Lanes 0 and 4 of the timing search compute the same reference select, and Yosys ``opt_merge`` merged their
        ``ref_sel_q`` registers (6 flops for 5 lanes), so one register drove the sample multiplexers of two lanes
@@ -151,7 +151,7 @@ passed on both levels.
      - ``make check-kept-registers`` (10 flops) and its failing case (6 flops without the attribute),
        ``make equiv-rtl``
      - measured: 10 ``ref_sel_q`` flops in the closure netlist against 6 before; setup holds at sign-off of the
-       closure partition (runs/r11_closure.rst)
+       closure partition (runs/r11_closure.rst) and of the release run's, the same layout (runs/r12_release.rst)
    * - C-2
      - The ECO rerouted the whole block after its repair and its slack moved by 0.15 to 0.17 ns at sign-off. The
        incremental global route of this OpenROAD leaves diagonal guides on a routed database (DRT-1010).
@@ -160,10 +160,12 @@ passed on both levels.
        reroute. A sizing stage (``10_size``) extracts the rerouted layout again and resizes failing paths, rerouting
        after each round. Each routed layout is written before it is extracted, since extraction drops the router's
        patches, and ``adjust_rc`` is set back to 1 after each scaled extraction.
-     - ECO and ``10_size`` logs against sign-off (runs/r11_closure.rst)
+     - ECO and ``10_size`` logs against sign-off (runs/r11_closure.rst, runs/r12_release.rst)
      - measured (runs/r11_closure.rst): the full reroute moved the slack by 0.17 ns (partition) and 0.44 ns (top)
        against the repair's reading; two sizing rounds brought the partition to +0.057 ns and the top to +0.155 ns,
-       and sign-off measured the partition at +0.057 ns setup and +0.107 ns hold, and passed the top's slack
+       and sign-off measured the partition at +0.057 ns setup and +0.107 ns hold, and passed the top's slack. In
+       the release run (runs/r12_release.rst) the reroute moved the top by 0.40 ns, two sizing rounds read
+       +0.190 ns, and sign-off measured +0.203 ns setup and +0.066 ns hold
    * - C-3
      - The integration notes gave the 4.3 ns insertion delay to the latest flop as the clock latency, while the
        port budgets count from the mean arrival at the top's own registers, about 0.5 ns earlier.
@@ -171,6 +173,6 @@ passed on both levels.
      - The integration notes publish the mean arrival at the top's own registers from the ``clk`` pin at each
        corner, with the neighbours' tolerance, and the flat timing script judges the ports from that reference.
      - ``make flat-timing``, doc/integration.rst
-     - measured on the closure layouts: 3.726, 2.408 and 1.692 ns at the slow, typical and fast corners, published
+     - measured on the release layouts: 3.717, 2.401 and 1.687 ns at the slow, typical and fast corners, published
        with the tolerances in doc/integration.rst; every stream port meets its budget from that reference (the
-       least margin is +0.121 ns, ``s_axis_*`` input hold at the fast corner)
+       least margin is +0.142 ns, ``s_axis_*`` input hold at the fast corner; runs/r12_release.rst)

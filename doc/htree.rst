@@ -92,7 +92,7 @@ between the top's tap and its tree in two steps:
   lengthened or shortened by whole buffers, the step being the delay of the first chain buffer. Added buffers are
   named ``clktaptrim_N``, and removed ones are taken from the end of the chain's sorted names.
 
-In the closure layouts (runs/r11_closure.rst) the tree stage placed ten buffers, and the ECO stage read 2.856 ns
+In the release layouts (runs/r12_release.rst), as in the closure layouts, the tree stage placed ten buffers, and the ECO stage read 2.856 ns
 from the top's tap to its registers against 2.584 ns in the partition, and removed two buffers of 0.115 ns. Eight
 buffers remain.
 

@@ -162,8 +162,8 @@ function.
      - 237
      - 1,245
 
-The lengths are from the scan shift simulation on the final netlists of the closure layouts
-(runs/r11_closure.rst). After ``length`` shift cycles, ``scan_out[i]`` shows the bit that entered at ``scan_in[i]``, with no inversion.
+The lengths are from the scan shift simulation on the final netlists of the release layouts
+(runs/r12_release.rst), the same as in the closure layouts. After ``length`` shift cycles, ``scan_out[i]`` shows the bit that entered at ``scan_in[i]``, with no inversion.
 
 Power
 -----

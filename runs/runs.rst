@@ -144,3 +144,23 @@ corners. Overflow and DRC are not measured before routing.
      - 0
      - router clean; sign-off DRC running at the record
      - every finished check passed, levels OPEN on the partition
+   * - r12_release
+     - demod_part
+     - ``make signoff`` from a fresh clone of 14df40b to GDS, ``signoff run --release``
+     - +0.057 (sign-off)
+     - 0
+     - +0.107 (sign-off, fast)
+     - 0
+     - 0 (sign-off decks, DRC 3 of 3, LVS)
+     - SIGNOFF FAIL with the release bars on mutants alone (24 of 30); layout equal to r11_closure; 980,547 um2
+       of cells, 50.0 mW, IR 0.099%
+   * - r12_release
+     - neiva_demod
+     - same run, top from the partition's final views, ``signoff run --release``; flat timing of both levels
+     - +0.203 (sign-off); +0.389 (flat)
+     - 0
+     - +0.066 (sign-off, fast); +0.067 (flat, fast)
+     - 0
+     - 0 (sign-off decks, DRC 3 of 3, LVS)
+     - SIGNOFF FAIL with the release bars on levels alone (the partition not signed off), 30 passed; mutants
+       27 of 30; 127,316 um2 of cells, die 11,742,398 um2, IR 0.102%; own checks all pass
