@@ -73,9 +73,10 @@ partition and carried on from the top's detailed route (runs/r12_release.rst). A
 ## Release 1.0
 
 Release 1.0 is the content of commit 14df40b, with the commits after it up to the one that carries this note.
-Those change documents, records, the pending list's wording, the script and make targets that write the
+Those change documents, records (among them the top's figures in runs/signoff.csv, written from the release
+layouts), the pending list's wording, the script and make targets that write the
 documents' timing tables (scripts/flat_excerpt.py, flow/flat.mk) and the list of `make own-checks-fail`; none
-changes an input of any layout stage or of a sign-off check. Its figures come from the
+changes an input of any layout stage. Its figures come from the
 release run, runs/r12_release.rst, and `make signoff` from a clean checkout reproduces them.
 
 Release 1.0 is not signed off. `signoff run --release` gives SIGNOFF FAIL at both levels, on one open item:
