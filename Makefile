@@ -205,13 +205,17 @@ $(BUILD_DIR)/$(1)/final.%.timing.rpt: $(BUILD_DIR)/$(1)/final.odb flow/lib/repor
 # so that no view takes another corner's delays.
 $(BUILD_DIR)/$(1)/views/views.stamp: private STAMP_TEXT = $(VIEW_STAGE)
 $(BUILD_DIR)/$(1)/views/views.stamp: $(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(BUILD_DIR)/$(1)/final.spef) flow/lib/abstract.tcl \
-  scripts/lef_pin_cutouts.py \
+  flow/lib/abstract_antenna.py scripts/lef_pin_cutouts.py \
   constraints/$(1)/func.sdc FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/views/views.stamp
 	BLOCK=$(1) CORNER=slow VIEW=lef VIEW_STAGE=$(VIEW_STAGE) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/abstract.tcl \
 	  > $(BUILD_DIR)/$(1)/views/lef.log 2>&1
-	python3 scripts/lef_pin_cutouts.py $(BUILD_DIR)/$(1)/views/$(1)_abstract.lef $$@
+	ANTENNA_ODB=$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb ANTENNA_LEF_IN=$(BUILD_DIR)/$(1)/views/$(1)_abstract.lef \
+	  ANTENNA_LEF_OUT=$(BUILD_DIR)/$(1)/views/$(1)_antenna.lef $(OPENROAD) -python flow/lib/abstract_antenna.py \
+	  > $(BUILD_DIR)/$(1)/views/antenna.log 2>&1 || { tail -n 5 $(BUILD_DIR)/$(1)/views/antenna.log; exit 1; }
+	grep '^abstract_antenna:' $(BUILD_DIR)/$(1)/views/antenna.log
+	python3 scripts/lef_pin_cutouts.py $(BUILD_DIR)/$(1)/views/$(1)_antenna.lef $$@
 $(BUILD_DIR)/$(1)/views/$(1)_%.lib: $(BUILD_DIR)/$(1)/views/views.stamp
 	BLOCK=$(1) CORNER=$$* VIEW=lib VIEW_STAGE=$(VIEW_STAGE) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/abstract.tcl \
 	  > $(BUILD_DIR)/$(1)/views/lib_$$*.log 2>&1

@@ -28,7 +28,7 @@ LEVEL stands for ``demod_part`` or ``neiva_demod``.
      - ``gds-LEVEL``, ``handoff-LEVEL``
    * - Abstract
      - ``LEVEL.lef``
-     - ``flow/lib/abstract.tcl`` and ``scripts/lef_pin_cutouts.py``, copied
+     - ``flow/lib/abstract.tcl``, ``flow/lib/abstract_antenna.py`` and ``scripts/lef_pin_cutouts.py``, copied
      - ``handoff-LEVEL``
    * - Timing model
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``

@@ -172,6 +172,26 @@ The top's grid is on TopMetal2 and is fed at the block's ``VDD`` and ``VSS`` str
 in all, 1.5% in the top and 1.5% in the partitions, measured from its straps. The chip's own drop up to the straps
 comes on top of it.
 
+Antennas, fill and density
+--------------------------
+
+Each pin of the abstract LEF carries the antenna areas of its net inside the level, taken from the routed
+database by ``flow/lib/abstract_antenna.py``:
+
+- ``ANTENNAGATEAREA`` (model ``OXIDE1``) is the sum of the gate areas on the net, for inputs and for outputs whose
+  net also reaches gates inside the level.
+- ``ANTENNADIFFAREA`` is the sum of the diffusion areas on the net, the driving cell's output and any antenna
+  diode.
+
+The areas carry no layer, and the abstract gives no partial metal area, so a checker at the level above takes the
+wires inside the level as already judged by the level's own antenna check. The top reads the partition's values,
+and its antenna check covers the wires into the partitions. The top also keeps an ``sg13g2_antennanp`` diode
+beside each partition input pin and beside each gate that a partition output drives.
+
+Both levels fill their rows with filler cells, but neither inserts metal fill, and the density rules of the kit are not checked at either level. The chip's
+fill step must fill both levels, the partitions' area included, and the chip's DRC run must check density over
+the whole die.
+
 Hand-off views
 --------------
 
@@ -186,7 +206,7 @@ The Makefile builds these views from the routed database:
    * - GDS
      - the block with its partitions
    * - LEF
-     - abstract with pins, obstructions and power straps
+     - abstract with pins, pin antenna areas, obstructions and power straps
    * - Liberty
      - one view per corner (slow, typical, fast), each written in its own session
    * - Verilog netlist
