@@ -54,39 +54,28 @@
     }
   ],
   "bench": {
-    "top": "neiva_demod_tb",
+    "top": "demod_part_tb",
     "files": [
-      "rtl/axis_in.sv",
-      "rtl/axis_out.sv",
-      "rtl/cand_queue.sv",
-      "rtl/dispatch.sv",
-      "rtl/neiva_demod.sv",
-      "rtl/ring_node.sv",
-      "rtl/soft_collect.sv",
-      "rtl/sram_1p_256x48.sv",
-      "rtl/sram_2p_256x32.sv",
-      "tb/neiva_demod_tb.sv"
+      "tb/demod_part_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=doppler",
-      "+test=span",
-      "+test=nosync",
-      "+test=backpressure +seed=2",
-      "+test=settings +seed=3",
-      "+test=reset_core +seed=4",
-      "+test=reset_ring +seed=5",
-      "+test=reset_both +seed=6",
-      "+test=saturate",
-      "+test=mixed +seed=7"
-    ],
-    "instance": "dut.u_part0"
+      "+test=doppler +part=1 +verilator+rand+reset+0",
+      "+test=span +part=2",
+      "+test=nosync +part=3 +seed=2",
+      "+test=readout +part=1 +seed=3",
+      "+test=settings +part=2 +seed=4",
+      "+test=reset_core +part=3 +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_ring +part=0 +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_both +part=1 +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_release +part=2 +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/neiva_model.py",

@@ -313,6 +313,10 @@ The top's launch register drives ``u_part0``, and each partition's ``smp_out_*``
 ``u_part3.smp_out_*`` is left open. In every partition ``smp_out_*`` in cycle t+1 equals ``smp_in_*`` in cycle t.
 There is no back-pressure.
 
+The chain's registers are reset by the partition's synchronized ``rst_n``. During ``rst_n`` and in the first two
+cycles after its release, ``smp_out_valid`` is 0 and no beat is loaded, so a beat offered in those cycles is
+dropped. The top offers none then, because ``s_axis_tready`` stays 0 until the settings reload has completed.
+
 - ``smp_in_valid`` marks a beat. Data, last and dest are don't-care without it.
 - A partition loads the beats whose ``smp_in_dest`` equals its ``part_id``.
 - The first such beat after reset, or after a loaded beat with ``smp_in_last``, starts a window.
@@ -338,7 +342,7 @@ are free, which leaves room for the words already sent on an earlier ``soft_read
 result's ``soft_last`` word has been taken. The partition may drive ``soft_valid`` = 1 in cycle t only if its
 ``soft_ready`` was 1 in cycle t-2, so it sends at most 2 words after ``soft_ready`` falls.
 
-``idle`` falls within 2 cycles of the window's first loaded beat and rises after the ``soft_last`` word has been
+``idle`` falls at most 3 cycles after the window's first beat is at ``smp_in_*`` and rises after the ``soft_last`` word has been
 sent.
 
 Register ring
@@ -514,7 +518,7 @@ Partition, nodes 1 to 4:
      - ``WINDOWS``
      - RO
      - 0
-     - Windows started by this partition, aborted ones included, 32 bits, wraps
+     - Windows whose result this partition has sent, aborted ones included, 32 bits, wraps
 
 The counters and status follow these rules:
 
@@ -524,7 +528,7 @@ The counters and status follow these rules:
 - A record becomes a burst only when the last word of its result has ``soft_sync`` = 1 and at least one word went
   into the soft FIFO. Otherwise it leaves as a no-sync record, so ``NOSYNC`` also counts a window whose partition
   reported sync but sent no words.
-- A partition updates its status when it sends a window's result. Every window with a search sets ``STATUS[1]``,
+- A partition updates its status and its ``WINDOWS`` count when it sends a window's result. Every window with a search sets ``STATUS[1]``,
   ``STATUS[15:8]`` and ``LAST_PEAK``. ``STATUS[2]`` and ``LAST_FREQ`` take the window's polarity and w when it had
   sync and read 0 after a window without sync. An aborted window clears ``STATUS[1]``, ``STATUS[2]`` and ``LAST_FREQ``, and writes ``STATUS[15:8]`` and
   ``LAST_PEAK`` from its own search, which read 0 when the search had not finished.
@@ -552,7 +556,8 @@ while the request is 1. It is cleared only by its own domain's reset.
   applies ``PART_ENABLE`` to each new choice of partition.
 
 For a test, this means that a window whose first beat is accepted 24 ring cycles or more after the write frame's
-last byte entered ``ring_in`` uses the new value. A window whose first beat was accepted before that byte entered
+last byte entered ``ring_in`` uses the new value. For a write taken during ``rst_n`` the 24 ring cycles count from
+the release of ``rst_n`` (see Competing requests). A window whose first beat was accepted before that byte entered
 ``ring_in`` uses the old value, and between the two either value may apply. The same bound holds for a cleared
 ``PART_ENABLE`` bit.
 
@@ -579,8 +584,9 @@ The minimum lengths, with both clocks running, are:
      - A frame whose byte 0 is at ``ring_in`` on the 4th ``ring_clk`` rising edge after release or later
 
 Four cycles let both flops of every synchronizer of the domain, reset and handshake alike, see the reset at a clock
-edge even when it asserts close to one. Bytes at ``ring_in`` before the 4th edge write nothing and may or may not
-appear at ``ring_out``. The reset ports need no order between them, and their low times may overlap in any way.
+edge even when it asserts close to one. Bytes at ``ring_in`` before the 3rd edge write nothing. A frame whose byte 0
+is at the 3rd edge may or may not be taken, depending on where the release falls against the first edge, and bytes
+before the 4th edge may or may not appear at ``ring_out``. The reset ports need no order between them, and their low times may overlap in any way.
 
 While a reset is low, no port behind it accepts a transfer:
 
@@ -600,9 +606,12 @@ While a reset is low, no port behind it accepts a transfer:
    * - ``ring_out_frame``, ``ring_out_data``
      - unaffected
      - 0
-   * - partition ``soft_valid``, ``idle``, ``settings_valid``
+   * - partition ``soft_valid``, ``settings_valid``, ``smp_out_valid``
      - 0
-     - ``soft_valid`` and ``idle`` unaffected, ``settings_valid`` 0
+     - ``soft_valid`` and ``smp_out_valid`` unaffected, ``settings_valid`` 0
+   * - partition ``idle``
+     - 1
+     - unaffected
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
@@ -636,8 +645,9 @@ Both resets
 The block returns to its reset state with the defaults in both copies. ``settings_valid`` rises once both are
 released and the defaults have been transferred, and traffic starts as after ``rst_n`` alone.
 
-A reset in any cycle of a settings transfer leaves the two copies equal once the reload has completed. After
-``rst_n`` they hold the master copy, after ``ring_rst_n`` the defaults.
+A reset in any cycle of a settings transfer leaves the two copies equal once the reload has completed, and after a
+write during ``rst_n`` once the transfer that follows the reload has completed. After ``rst_n`` they hold the
+master copy, after ``ring_rst_n`` the defaults.
 
 Competing requests
 ------------------
@@ -691,6 +701,9 @@ Competing requests
    * - A partition becoming free in the cycle a first beat is offered
      - The beat is not accepted in that cycle. ``s_axis_tready`` rises in the next cycle.
    * - A ring write during ``rst_n``
-     - Taken in the master copy and carried by the reload.
+     - Taken in the master copy. The reload after release can carry the value from before the write, and the
+       written value then follows in the next transfer, while ``settings_valid`` is already 1. A window whose first
+       beat is accepted 24 ring cycles or more after the release of ``rst_n`` uses the written value, and one
+       accepted earlier may use either.
    * - ``rst_n`` and ``ring_rst_n`` together, in any overlap
      - As both resets. Their order of release is free.

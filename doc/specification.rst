@@ -609,6 +609,42 @@ at most 12 runs taking under 40 s together.
      - A clean burst with saturated reliability, with the sign of every soft bit checked against the transmitted
        data bit.
 
+Each partition is also a hardened block that chip integration instantiates four times, so it has a testbench of its
+own, tb/demod_part_tb.sv, written from the partition sections of the interface notes. It drives ``demod_part`` at
+its ports alone and checks the sample chain, every soft word against the model's vectors, ``idle``,
+``settings_valid`` and ring reads at the partition's node. It is the bench of the partition's sign-off; the
+top-level bench above still runs all four partitions where they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Cases
+   * - ``+test=workload``
+     - The partition kept busy window after window, beats for other partitions in every free cycle. Prints
+       ``FIGURE window_cycles N`` (first loaded beat at ``smp_in`` to the ``soft_last`` word) and gives the
+       activity for the partition's power.
+   * - ``+test=doppler``
+     - The Doppler vectors, both polarities, from a start state of all zeros.
+   * - ``+test=span``
+     - Timing at both ends of the search span, status read while the next window is searched.
+   * - ``+test=nosync``
+     - No-sync windows, the threshold at and above a window's peak, early TLAST in every phase and cycle by cycle
+       where the frequency estimate starts.
+   * - ``+test=readout``
+     - ``soft_ready`` low in every state of the readout, periodic patterns, saturated reliability.
+   * - ``+test=settings``
+     - Every register, the ``BURST_BITS`` write rule over every bit at the node and by broadcast, frames cut
+       short and back to back, the 24-ring-cycle rule and a write while a window loads.
+   * - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``
+     - Each reset alone and both together at the minimum length from a seeded random start, in mid-traffic and in
+       each cycle of a settings transfer; a write frame at each of the first four ``ring_clk`` edges after
+       ``ring_rst_n``.
+   * - ``+test=reset_release``
+     - Own beats in the first two cycles after ``rst_n``, a write frame at the 3rd edge after ``ring_rst_n`` and a
+       write during a long ``rst_n``, from a seeded random start.
+
 The RTL and the bench carry assertions for the fixed limits (ACS one symbol a cycle, the 4-cycle phase loop, the
 6-cycle sample chain, no idle input cycle between windows while a partition is free).
 
