@@ -89,3 +89,40 @@ Three further ways to the bar were tried or read:
   the analysis that sets aside idle RAM pins and unused reads, 20 s for the equivalence proof) with no verdict, as
   before. Survivor 18's analysis ended with an output that differs in the third frame from a start of zeros,
   so it is not one to set aside; no port-level test was found for it (see the table above).
+
+Partition bench (release 1.1)
+-----------------------------
+
+The partition's sign-off now runs its own bench, tb/demod_part_tb.sv, which drives ``demod_part`` at its ports
+alone. ``signoff run --only lock,design,bench,coverage,mutants`` on commit c3ca692 (signoff 1.6d) drew the same 30
+and 20 mutants as before and caught 26 of 30 (86.7%, bar 85%) and 19 of 20 in control logic (95%, bar 70%). Every
+mutant that the top's bench caught is still caught. Coverage from this bench alone is 99.58% of lines and 99.00%
+of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Former survivor
+     - Change
+     - Caught by
+   * - 18
+     - first stage of the ring reset synchronizer never reset
+     - a write frame at the 1st and 2nd ``ring_clk`` edge after ``ring_rst_n`` release must write nothing; the
+       mutant takes the frame at the 2nd edge (``+test=reset_ring``)
+   * - 26
+     - a lane flag written to the wrong entry
+     - runs that start from all zeros or from a seeded random state (``+verilator+rand+reset+0`` and ``+2`` in the
+       run's plusargs), in which the flag's power-up value breaks the polarity choice; the first run to fail was
+       ``+test=reset_release``
+   * - control 105 (now numbered 104)
+     - abort condition inverted for ``ro_sync``
+     - early TLAST swept one cycle at a time where the frequency estimate starts, each abort following a window
+       with sync (``+test=nosync``)
+
+The four survivors that remain, all read from the RTL and not proved:
+
+- 4: the two table entries are equal (both 45), so the product does not change.
+- 7 and control 95: the traceback and matched-filter clock holds end earlier, but each unit has finished its last
+  write before its clock stops.
+- 16 and 24: extra SRAM reads. Each consumer takes DOUT only after its own read. These are of the kind that
+  sign-off sets aside once its analysis finishes, which it did not within its CPU limit.

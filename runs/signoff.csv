@@ -1,7 +1,5 @@
 name,figure,value
-demod_part,bench_cycles,30235
-demod_part,bench_window_cycles,3857
-demod_part,bench_window_interval_cycles,1024
+demod_part,bench_window_cycles,3714
 demod_part,cell_area_um2,980547
 demod_part,core_area_um2,2.59604e+06
 demod_part,die_area_um2,2.6156e+06
@@ -10,7 +8,7 @@ demod_part,exceptions,22
 demod_part,hold_slack_ns,0.106968
 demod_part,max_delays_ns,48.695
 demod_part,period_ns,8.695
-demod_part,power_mw,50.0123
+demod_part,power_mw,57.8911
 demod_part,setup_slack_ns,0.056669
 demod_part,synth_cells,46448
 demod_part,timed_endpoints,27009
