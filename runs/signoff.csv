@@ -25,7 +25,7 @@ neiva_demod,exceptions,22
 neiva_demod,hold_slack_ns,0.065739
 neiva_demod,max_delays_ns,48.695
 neiva_demod,period_ns,8.695
-neiva_demod,power_mw,208.937
+neiva_demod,power_mw,240.452
 neiva_demod,setup_slack_ns,0.202833
 neiva_demod,synth_cells,3379
 neiva_demod,timed_endpoints,6680
