@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work. Each finding was shown with a failing case,
 and the plan was fixed. A second reading of the plan gave five more cases (R2-1 to R2-5), and a reading of the
 closure decisions after the second pass three more (C-1 to C-3). Bench runs are named by their ``+test`` argument.
-The status column gives the state after the release run (runs/r12_release.rst), whose partition layout equals
-the closure pass's (runs/r11_closure.rst), with the bench at 15 of 15 items passed on both levels.
+The status column gives the state after the release 1.1 sign-off (runs/r13_release_1_1.rst), on the layouts of
+the release run (runs/r12_release.rst), with the top's bench at 15 of 15 items passed and the partition's own
+bench (tb/demod_part_tb.sv) at 14 of 14.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +57,9 @@ the closure pass's (runs/r11_closure.rst), with the bench at 15 of 15 items pass
      - high
      - Holding registers are cleared only by their own domain's reset, every node reloads its settings after
        either reset, and TREADY stays low until the reload is acknowledged.
-     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``
-     - passes in the bench
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both`` in both benches, and
+       ``+test=reset_release`` in the partition's
+     - passes in both benches
    * - DR-6
      - A confident 0 with reliability 200 was sent as +200 and read as -56.
      - medium
@@ -130,8 +132,9 @@ the closure pass's (runs/r11_closure.rst), with the bench at 15 of 15 items pass
      - medium
      - Each partition has a registered ``settings_valid`` port, and TREADY stays low for a first beat until the
        top and all four partitions are valid.
-     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``, ``+test=settings``
-     - passes in the bench
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``, ``+test=settings``; at a partition's
+       ports, the same runs of the partition's bench
+     - passes in both benches
    * - R2-5
      - Equal mean latencies in the two levels still allow one register early in one level and another late in the
        other, beyond 0.8 ns.

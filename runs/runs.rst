@@ -164,3 +164,24 @@ corners. Overflow and DRC are not measured before routing.
      - 0 (sign-off decks, DRC 3 of 3, LVS)
      - SIGNOFF FAIL with the release bars on levels alone (the partition not signed off), 30 passed; mutants
        27 of 30; 127,316 um2 of cells, die 11,742,398 um2, IR 0.102%; own checks all pass
+   * - r13_release_1_1
+     - demod_part
+     - partition bench of its own, antenna areas in the abstract; ``signoff run --record``, then ``--release``, on the
+       release 1.0 layout
+     - +0.057 (sign-off)
+     - 0
+     - +0.107 (sign-off, fast)
+     - 0
+     - 0 (sign-off decks, DRC 3 of 3, LVS)
+     - SIGNOFF PASS with the release bars, 30 passed; mutants 26 of 30 and 19 of 20; 57.9 mW on the partition's
+       workload, IR 0.098%
+   * - r13_release_1_1
+     - neiva_demod
+     - rebuilt from its link stage on the partition's new abstract (layout unchanged), ``signoff run --release``
+     - +0.203 (sign-off)
+     - 0
+     - +0.066 (sign-off, fast)
+     - 0
+     - 0 (sign-off decks, DRC 3 of 3, LVS)
+     - SIGNOFF PASS with the release bars, 31 passed, levels among them; antenna check covers the partition inputs;
+       240.5 mW, IR 0.102%

@@ -16,21 +16,22 @@ partition budgets, the H-tree, the hand-off views and the design-review table.
 
 ## Targets and measured results
 
-Every figure comes from the release run (runs/r12_release.rst): `make signoff` from a fresh clone of commit
-14df40b with an empty build folder, and `signoff run --release` on both levels. The RTL is the one frozen at
-1a33447. Timing is the slow corner unless a corner is named.
+Every figure comes from the release 1.1 runs (runs/r13_release_1_1.rst): `signoff run --release` on both levels,
+and the own checks of `make signoff` from a fresh clone. The layouts, and so the own checks' figures, equal those
+of release 1.0 (runs/r12_release.rst). The RTL is the one frozen at 1a33447. Timing is the slow corner unless a corner is
+named.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| window time, first beat to burst TLAST | at most 4,096 cycles | 3,857 cycles | bench, `+test=workload` |
+| window time, first beat to burst TLAST | at most 4,096 cycles | 3,857 cycles; 3,714 at a partition's ports (first loaded beat to the last soft word) | top bench and partition bench, `+test=workload` |
 | block rate, 115 MHz / `window_interval_cycles` | at least 112,000 bursts/s | 112,305 (1,024 cycles a window) | bench, `+test=workload` |
 | partition die area (goal) | at most 2,640,000 um2 | 1,885.44 x 1,387.26 um, 2,615,595 um2 | `signoff run`, placement |
 | top die area (goal) | at most 11,850,000 um2 | 3,830.40 x 3,065.58 um, 11,742,398 um2 | `signoff run`, placement |
 | partition cells (estimate) | about 17,000; sign-off bar 51,000 | 46,448 synthesised, 46,403 logic cells in the final netlist (61,697 placed) | `signoff run`, size |
 | top cells (estimate) | about 12,000 | 3,379 synthesised, 5,968 placed | `signoff run`, size |
 | die aspect ratio | about 1.25:1 | 1.249:1 | `signoff run`, placement |
-| line and branch coverage of the bench | 90% each | partition 99.6% / 99.2%; the top passes | `signoff run`, coverage, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 80% / 90% (open); top 90% / 75% (27 of 30, 15 of 20) | `signoff run`, mutants |
+| line and branch coverage of the bench | 90% each | partition 99.6% / 99.0% (its own bench); top 99.6% / 99.3% | `signoff run`, coverage, in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 86.7% / 95% (26 of 30, 19 of 20); top 90% / 75% (27 of 30, 15 of 20) | `signoff run`, mutants, in CI |
 | setup and hold slack, every corner and mode | not negative | partition +0.057 / +0.107 ns; top +0.203 / +0.066 ns | `signoff run`, slack |
 | flat setup and hold across both levels, all four partition contexts | not negative | +0.389 / +0.165 ns (slow), +2.600 / +0.067 ns (fast), both modes | `make flat-timing` |
 | H-tree tap spread | at most 150 ps | 67 ps (slow), 46 ps (typ), 35 ps (fast) | `make flat-timing` |
@@ -40,55 +41,74 @@ Every figure comes from the release run (runs/r12_release.rst): `make signoff` f
 | latency window from the taps | at most 0.65 ns | 0.470 ns (slow), 0.305 ns (typ), 0.225 ns (fast) | `make flat-timing` |
 | stream ports from the mean arrival at the top's registers | not negative | least margin +0.142 ns (`s_axis_*` input hold, fast); the top's registers 3.717 ns from the `clk` pin at the slow corner (doc/integration.rst) | `make flat-timing` |
 | hold and delay cells | under 10% of cell area | 1.89% (partition), 1.46% (top) | `make check-hold-buffers` |
-| static IR drop | 1.5% a level | 0.099% (partition); 0.102% (top) | `signoff run`, ir |
+| static IR drop | 1.5% a level | 0.098% (partition); 0.102% (top) | `signoff run`, ir |
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um beside lines over 5 um for 50 um | no TopMetal2 line over 5 um wide; passes | `make check-tm2-spacing` |
 | scan chains flush, in the planned order | every chain, both levels | 8 chains each; the top's run from `scan_in` through `u_part0` to `u_part3` and the top segment (1,686 and 6,944 shift cycles) | `make scan-sim` |
 | no unknown control output after reset | none | 0 of 1,313 samples | `make four-state` |
-| DRC, LVS, antennas, router | clean | partition DRC 3 of 3, LVS, routing, antennas; top DRC 3 of 3, LVS, routing, antennas | `signoff run` |
+| DRC, LVS, antennas, router | clean | partition DRC 3 of 3, LVS, routing, antennas; top DRC 3 of 3, LVS, routing, antennas with the partition inputs judged by their gate areas | `signoff run` |
 
 ## Status
 
-Not signed off: the partition's mutant score is open. Both levels are routed to GDS from the frozen RTL by `make signoff`
-from a fresh clone with an empty build folder (in two invocations, see below), and every check of `signoff run` passes at both levels except that score and what depends
-on it:
+Signed off. `signoff run --release` gives SIGNOFF PASS at both levels (runs/r13_release_1_1.rst):
 
-- `demod_part`: every check passed except mutants, 24 of 30 (80%, bar 85%; control 18 of 20). Without the
-  release bars the verdict is SIGNOFF OPEN, as in the closure run; with them it is SIGNOFF FAIL, since the
-  release bars fail a listed item too. The six survivors and why no test reaches them are in
-  runs/r04_mutants.rst and signoff/pending.
-- `neiva_demod`: 30 checks passed, DRC and LVS among them (the partitions as black boxes, signed off by their
-  own run), slack, equiv and rtl, crossings, gatesim, mutants (27 of 30) and IR drop 0.102%; levels fails
-  because the partition is not signed off, so the top's verdict is SIGNOFF FAIL with the release bars; without them its
-  levels check read OPEN in the closure pass.
+- `demod_part`: 30 checks passed, with its own bench: mutants 26 of 30 and 19 of 20, coverage 99.6% / 99.0%,
+  gatesim on the synthesised and final netlists, DRC 3 of 3 and LVS, setup +0.057 ns and hold +0.107 ns.
+- `neiva_demod`: 31 checks passed, levels among them, with the top's antenna check now covering the wires into
+  the partitions. DRC and LVS read the partitions as black boxes, which the partition's own run checks.
 
-The project's own checks all pass on the release layouts: flat timing across both levels with all four partition
-contexts (84 of 84 judgements over three corners and both modes), scan shift in the planned chain order,
-four-state, TopMetal2 spacing, floorplan, lane registers and the hold and delay cell share.
+One `make signoff` from a fresh clone of c3ca692 with an empty build folder gave SIGNOFF PASS at both levels in
+one invocation, with every own check passing, and wrote the same figures as the committed records.
 
-`make signoff` ran in two invocations in that clone: the first asked signoff for `--record` with `--release`,
-which it refuses, after the partition had been built; the second, with `--release` alone, rebuilt nothing of the
-partition and carried on from the top's detailed route (runs/r12_release.rst). A plain `make signoff` runs
-`signoff run --record`, and `make signoff SIGNOFF_RECORD=--release` the release run.
+The project's own checks pass on these layouts: flat timing across both levels with all four partition contexts
+(84 of 84 judgements over three corners and both modes), scan shift in the planned chain order, four-state,
+TopMetal2 spacing, floorplan, lane registers and the hold and delay cell share.
 
-## Release 1.0
+A plain `make signoff` runs `signoff run --record`, and `make signoff SIGNOFF_RECORD=--release` the release
+run.
 
-Release 1.0 is the content of commit 14df40b, with the commits after it up to the one that carries this note.
-Those change documents, records (among them the top's figures in runs/signoff.csv, written from the release
-layouts), the pending list's wording, the script and make targets that write the
-documents' timing tables (scripts/flat_excerpt.py, flow/flat.mk) and the list of `make own-checks-fail`; none
-changes an input of any layout stage. Its figures come from the
-release run, runs/r12_release.rst, and `make signoff` from a clean checkout reproduces them.
+## Release 1.1
 
-Release 1.0 is not signed off. `signoff run --release` gives SIGNOFF FAIL at both levels, on one open item:
+Release 1.1 is the content of commit c3ca692, with the commits after it up to the one that carries this note,
+which add sign-off records and documents only. Its figures come from runs/r13_release_1_1.rst. Against release
+1.0 it changes:
 
-| Open item | Figure | Where |
+- the partition's sign-off bench: tb/demod_part_tb.sv drives `demod_part` at its own ports, from all zeros and
+  from seeded random starts, and lifts the mutant score to 26 of 30 (the top's bench still runs all four
+  partitions where they stand);
+- the abstract LEF of each level, whose pins now carry gate and diffusion areas from the routed database
+  (flow/lib/abstract_antenna.py); the top was rebuilt from the stage that reads the partition's views, and its
+  layout is unchanged;
+- four statements of the interface notes (doc/interface.rst, Resets and Sample chain), which now give the frozen
+  design's behaviour at a partition's ports: `idle` is 1 during `rst_n`, beats in the two cycles after `rst_n`
+  release are dropped, a frame at the 3rd `ring_clk` edge after `ring_rst_n` release may be taken, and a ring
+  write during `rst_n` reaches the `clk` copy in the transfer after the reload, so it applies to windows accepted
+  24 ring cycles or more after the release. Only the last can be seen at the block's ports; software that
+  writes settings while holding the core in reset must allow for it.
+
+Release 1.0 (commit 14df40b, runs/r12_release.rst) had the same layouts and was not signed off, on the partition's
+mutant score alone.
+
+## What the checks leave out
+
+`signoff run` prints a note wherever a check leaves something out or estimates it. The notes of the release 1.1
+runs (runs/r13_release_1_1.rst), for both levels unless a level is named, and what covers each instead:
+
+| Check | What it leaves out | Covered instead by |
 |---|---|---|
-| `demod_part` mutants | 24 of 30 caught (80%, bar 85%); control 18 of 20 | signoff/pending, runs/r04_mutants.rst |
-| `neiva_demod` levels | fails while the partition is not signed off | runs/r12_release.rst |
-
-The hand-off views are built by `make handoff` (doc/handoff.rst); the integration notes (doc/integration.rst), the
-partition budgets (doc/budgets.rst), the H-tree notes (doc/htree.rst) and the flat timing excerpt
-(runs/r12_flat_excerpt.rst) carry the release run's figures.
+| rtl (`demod_part`) | not a full proof: 170 of 20,582 compare points, the ACS path metrics (`u_acs.metric`), rest on 20,000 random cycles | the bench on the synthesised and final netlists (gatesim) |
+| equiv, rtl | compared with `scan_en` = 0 and `test_mode` = 0 only; `scan_out` not compared | `make scan-sim` on both final netlists |
+| DRC, LVS | the SRAMs are black boxes (the kit's layouts); at the top each `demod_part` is a black box | the kit's SRAM views; the partition's own sign-off run |
+| DRC | density is not checked, and no metal fill is inserted at either level | the chip's fill and DRC run (doc/integration.rst) |
+| DRC (`demod_part`, release bars) | the kit's extra rules are not run in a release run of over 10,000 cells | the partition's record run, which ran them |
+| crossings | structure only; `part_id` and the top's `scan_in` and `rst_n` entries are listed, not verified; the partition's own crossings are not seen from the top | the bench's reset and transfer runs; the partition's own crossings check |
+| slack (`neiva_demod`) | the partitions are timed by their Liberty views | `make flat-timing` across both levels |
+| constrained | `rst_n` and `ring_rst_n` are timed by `set_max_delay` alone | the reset removal and recovery checks of slack |
+| power | no glitch power (activity from a run without delays); at the top each partition counts with its own run's figure | none |
+| IR drop | static, with ideal supplies at the pin shapes | the chip's grid analysis |
+| corners | the extraction rules are nominal; max and min RC are its capacitance times 1.12 and 0.88 | none |
+| routing | the router's checker skips some LEF58_ENCLOSURE rules | DRC with the kit's deck |
+| electrical | antenna diodes count as capacitance, not as fanout | none |
+| antenna | the abstracts give gate and diffusion areas but no partial metal areas, so the wires inside a level are judged by that level's own check | each level's antenna check |
 
 ## Using the repository
 
@@ -114,8 +134,8 @@ signs the design off), Yosys with read_slang, OpenROAD and OpenSTA (`sta`), KLay
 | `make doc/htree_buffers.rst`, `make block-image` | the H-tree buffer table and the block picture |
 | `make vectors` | regenerates `tests/cases/` and `rtl/demod_consts_pkg.sv` from the reference model |
 
-Build products go to `build/`, which may be a link to a cache folder. In the release run, from an empty build
-folder, the partition took 110 minutes to its GDS and views (detailed routing about 20 minutes on 8 threads, the
-ECO about 40, the sizing rounds 20), the top about 25 (16 from its detailed route), the partition's sign-off run
-19 minutes (DRC 18) and the top's 47 (DRC 46); under load from other runs the partition's DRC has taken 80
-minutes.
+Build products go to `build/`, which may be a link to a cache folder. In the release 1.1 clean run, from an empty
+build folder and beside other sign-off runs, `make signoff` took 91 minutes for the partition to its GDS and views,
+27 more for the top, 78 minutes for the partition's sign-off (which ran while the top was built and checked, and
+with the kit's extra DRC rules, which a release run leaves out) and 50 minutes for the top's. A release run of the
+partition took 33 minutes and of the top 64, both under load.
