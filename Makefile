@@ -405,6 +405,7 @@ clean-flow:
 include ci.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/eco.mk
 
 # SIGN-OFF
 # Every level from its committed sources to GDS, the sign-off tool on each level, then the project's own checks.
