@@ -546,20 +546,26 @@ while the request is 1. It is cleared only by its own domain's reset.
 
 - A write marks the settings dirty. A transfer starts when the node is dirty or due for a reload and the handshake
   is idle, and it carries the master copy as it is then.
-- After ``rst_n``, the ``clk`` side has ``loaded`` = 0 and the ring side, seeing that, reloads. After
-  ``ring_rst_n``, the ring side has ``ring_loaded`` = 0 and reloads its defaults.
-- ``settings_valid`` is ``loaded`` and the synchronized ``ring_loaded``, both 1. The top's own value is
-  ``STATUS[8]``.
+- Either reset clears the handshake registers of both sides (request, acknowledge, ``loaded``, ``ring_loaded``,
+  dirty and reload flags, and their synchronizers). Each side leaves that reset through a two-flop reset
+  synchronizer of its own clock, bypassed by ``test_mode``. The master and holding registers keep ``ring_rst_n``,
+  and the ``clk`` copy keeps ``rst_n``.
+- After the release the ring side is due for a reload, so the first transfer carries the master copy as it stands
+  then: the defaults after ``ring_rst_n``, with any value written since its release.
+- ``settings_valid`` is ``loaded`` and the synchronized ``ring_loaded``, both 1. ``ring_loaded`` is set by the
+  completion of a transfer and cleared only by a reset, so ``settings_valid`` rises with the first transfer after
+  a reset and falls only when a reset is asserted. The top's own value is ``STATUS[8]``.
 - A written value reaches the ``clk`` copy at most 16 ring cycles after the write frame's byte 5 passed the node,
   a transfer in flight included.
 - A partition takes ``BURST_BITS`` and ``SYNC_THRESHOLD`` when a window starts (its first loaded beat). The top
   applies ``PART_ENABLE`` to each new choice of partition.
 
 For a test, this means that a window whose first beat is accepted 24 ring cycles or more after the write frame's
-last byte entered ``ring_in`` uses the new value. For a write taken during ``rst_n`` the 24 ring cycles count from
-the release of ``rst_n`` (see Competing requests). A window whose first beat was accepted before that byte entered
+last byte entered ``ring_in`` uses the new value. A window whose first beat was accepted before that byte entered
 ``ring_in`` uses the old value, and between the two either value may apply. The same bound holds for a cleared
-``PART_ENABLE`` bit.
+``PART_ENABLE`` bit. A write taken before the release of ``rst_n``, and after the last release of ``ring_rst_n``, is
+in the copy that ``settings_valid`` rises with, so the first window accepted after the release uses it at every
+node.
 
 Status moves the other way by the same handshake, repeated continuously.
 
@@ -618,13 +624,14 @@ While a reset is low, no port behind it accepts a transfer:
 
 Every ``clk`` register returns to its reset state. Windows in flight, the candidate queue, the record FIFO and the
 soft FIFO are emptied, and a burst that was leaving stops without TLAST. The counters and the partitions' status
-return to their reset values. The ``clk`` copies of the settings return to the defaults with ``loaded`` = 0. The
-ring domain keeps working. A frame in progress completes, reads return the master copies, and writes are taken.
+return to their reset values. The ``clk`` copies of the settings return to the defaults, and the settings handshake
+of every node is cleared on both sides. The ring domain keeps working. A frame in progress completes, reads return
+the master copies, and writes are taken.
 
-After release the ring side reloads the master copies. ``settings_valid`` rises at most 32 ring cycles after
-release, and ``s_axis_tready`` can be 1 for a first beat within 4 cycles of the last ``settings_valid`` rising. The
-first beat accepted after release starts a window, so the channelizer restarts at a window boundary. A beat offered
-in the first cycle after release waits and is accepted as that first beat.
+After release every node reloads its master copy. ``settings_valid`` rises at most 16 ring cycles after release (see
+Reload time), and ``s_axis_tready`` can be 1 for a first beat within 4 cycles of the last ``settings_valid`` rising.
+The first beat accepted after release starts a window, so the channelizer restarts at a window boundary. A beat
+offered in the first cycle after release waits and is accepted as that first beat.
 
 ``ring_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -633,7 +640,7 @@ Every ring register returns to its reset state. The master copies become the def
 and the ring copies of the status read 0 until refreshed. ``settings_valid`` falls within 4 cycles of the assertion
 at every node, so no new window is accepted. Windows already accepted complete and leave normally.
 
-After release each node transfers its defaults, or a value written since. ``settings_valid`` rises at most 32 ring
+After release each node transfers its defaults, or a value written since. ``settings_valid`` rises at most 16 ring
 cycles after release, and traffic resumes with the defaults. A window whose first beat was accepted from 8 cycles
 before to 8 cycles after ``ring_rst_n`` asserted may use, for each setting, either its value before the reset or its
 default, because a transfer in flight can be abandoned while that window starts. Windows accepted earlier use their
@@ -645,9 +652,47 @@ Both resets
 The block returns to its reset state with the defaults in both copies. ``settings_valid`` rises once both are
 released and the defaults have been transferred, and traffic starts as after ``rst_n`` alone.
 
-A reset in any cycle of a settings transfer leaves the two copies equal once the reload has completed, and after a
-write during ``rst_n`` once the transfer that follows the reload has completed. After ``rst_n`` they hold the
-master copy, after ``ring_rst_n`` the defaults.
+A reset in any cycle of a settings transfer abandons it, and the two copies are equal when ``settings_valid`` rises
+again. After ``rst_n`` they hold the master copy, with every write taken during the reset. After ``ring_rst_n`` they
+hold the defaults and any value written since its release, so a write during ``rst_n`` followed by a ``ring_rst_n``
+pulse gives the defaults.
+
+Reload time
+~~~~~~~~~~~
+
+The reload is one transfer, and ``settings_valid`` rises with its completion whatever writes arrive meanwhile.
+Counted from the release of the later reset at the block's ports, with each synchronizer taking up to one cycle
+more than its two flops when its input changes close to an edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - ``ring_clk`` cycles
+     - ``clk`` cycles
+   * - Level reset synchronizer of the released domain
+     - 3
+     - 3
+   * - Handshake reset synchronizers of both sides
+     - 3
+     - 3
+   * - Request raised at the next ring edge
+     - 1
+     -
+   * - Request synchronized and acknowledged
+     -
+     - 4
+   * - Acknowledge synchronized, transfer completed and ``ring_loaded`` set
+     - 4
+     -
+   * - ``ring_loaded`` synchronized and ``settings_valid`` registered
+     -
+     - 4
+
+The ring steps add up to 11 ring cycles after ``ring_rst_n`` (8 after ``rst_n``), and the ``clk`` steps that follow
+the ring side's request to 8 ``clk`` cycles (70 ns, under 2 ring cycles). With up to one ring cycle for the phase
+of the release, ``settings_valid`` rises at most 14 ring cycles after the release, and 16 are specified.
 
 Competing requests
 ------------------
@@ -701,9 +746,12 @@ Competing requests
    * - A partition becoming free in the cycle a first beat is offered
      - The beat is not accepted in that cycle. ``s_axis_tready`` rises in the next cycle.
    * - A ring write during ``rst_n``
-     - Taken in the master copy. The reload after release can carry the value from before the write, and the
-       written value then follows in the next transfer, while ``settings_valid`` is already 1. A window whose first
-       beat is accepted 24 ring cycles or more after the release of ``rst_n`` uses the written value, and one
-       accepted earlier may use either.
+     - Taken in the master copy and carried by the reload, so ``settings_valid`` rises with it and the first window
+       accepted after the release uses it.
+   * - Broadcast write frames back to back through a reload
+     - They do not delay ``settings_valid``. The reload is one transfer, and writes taken after it started follow in
+       later transfers under the 24-ring-cycle rule.
+   * - A write during ``rst_n``, then a ``ring_rst_n`` pulse while ``rst_n`` stays low
+     - The pulse returns the master copy to the defaults, and the reload carries them.
    * - ``rst_n`` and ``ring_rst_n`` together, in any overlap
      - As both resets. Their order of release is free.
