@@ -402,10 +402,10 @@ equiv-rtl-fails:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/demod_part $(BUILD_DIR)/neiva_demod
+include flow/eco.mk
 include ci.mk
 include flow/checks.mk
 include flow/flat.mk
-include flow/eco.mk
 
 # SIGN-OFF
 # Every level from its committed sources to GDS, the sign-off tool on each level, then the project's own checks.

@@ -108,6 +108,10 @@ Resets
 - The two resets need no order and may overlap.
 - After ``rst_n`` the channelizer must restart at a window boundary, since the first beat accepted is the first
   beat of a window. ``s_axis_tready`` stays low until the settings are reloaded.
+- After either reset, ``settings_valid`` of every node rises at most 16 ``ring_clk`` cycles after the release, and
+  the reload carries every register write taken before the release of ``rst_n``. Software may program the
+  registers while ``rst_n`` is held low (release 1.2; in release 1.1 such a write reached the ``clk`` copy only
+  24 ring cycles after the release).
 - After ``ring_rst_n`` the first ring frame may start on the 4th ``ring_clk`` rising edge after release.
 
 Register ring
