@@ -66,6 +66,26 @@ load_ff = 10.0
 start = "build/demod_part/final.odb"
 keep = ["pins", "outline", "placement"]
 
+# The patch adds two reset synchronizers (four scan flops), the and2 of the two resets and the test_mode bypass of
+# each (10 cells in the patched netlist's node), and removes no gate. The 27 nets whose pins change are the new
+# nets, the reset, test_mode, clock and scan nets that gain or lose a pin, and the reset nets of the handshake flops;
+# one more was allowed for a held net that the router had to give way to.
+[[goal]]
+figure = "cells_added"
+max = 10
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 28
+
 # CLOCK DOMAIN CROSSINGS
 # Settings move from ring_clk to clk and status from clk to ring_clk by request and acknowledge handshakes.
 [[crossing]]
@@ -99,3 +119,9 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "ring reset, asserted asynchronously and released through the two-flop reset synchronizer u_rst_ring"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.stage2_q_sg13g2_dfrbpq_1_Q", "u_rst_ring.stage2_q_sg13g2_dfrbpq_1_Q"]
+modes = ["func"]
+reason = "each domain's synchronized reset also clears the other side of the settings handshake, asserted asynchronously and released through the two-flop reset synchronizers u_ring.u_settings.u_ring_handshake_reset and u_ring.u_settings.u_core_handshake_reset"

@@ -95,3 +95,9 @@ from = ["rst_n", "ring_rst_n"]
 to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
 modes = ["func"]
 reason = "both raw resets go to every partition, which releases them through its own two-flop synchronizers (u_rst_core, u_rst_ring), checked at the partition level"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2_q_sg13g2_dfrbpq_1_Q", "u_ring_reset.stage2_q_sg13g2_dfrbpq_1_Q"]
+modes = ["func"]
+reason = "each domain's synchronized reset also clears the other side of the top node's settings handshake, asserted asynchronously and released through the two-flop reset synchronizers u_ring_node.u_settings.u_ring_handshake_reset and u_ring_node.u_settings.u_core_handshake_reset"
