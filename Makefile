@@ -27,7 +27,7 @@ FLOW_LIB := flow/lib/common.tcl
 CI_CHECK := flow/lib/ci_check.tcl
 
 .PHONY: all handoff place synth timing images ci-flow check-floorplan check-floorplan-fails views clean-flow FORCE
-all: handoff
+all: eco-handoff
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and changes only when one of them does, so a stage reruns on
@@ -244,51 +244,58 @@ PART_DIR := $(BUILD_DIR)/demod_part
 $(eval $(call back_end,demod_part,,))
 $(eval $(call back_end,neiva_demod,$(PARTITION_VIEWS)/latency_slow.txt,$(PART_DIR)/final.gds))
 
-handoff: handoff-demod_part handoff-neiva_demod
+handoff: eco-handoff
 synth: synth-demod_part synth-neiva_demod
 place: place-demod_part place-neiva_demod
 timing: timing-demod_part timing-neiva_demod
 images: image-demod_part image-neiva_demod $(BUILD_DIR)/demod_part/final.png $(BUILD_DIR)/neiva_demod/final.png
 
 # HAND-OFF FOLDER
-# $(call handoff_views,LEVEL)
-# One folder a level with every view under the level's name, copied from the final results or written from the
-# final database. The top's GDS holds the partition's layout.
+# $(call handoff_views,LEVEL,SOURCE,HANDOFF,TARGET)
+# One folder a level with every view under the level's name, copied from the final results in SOURCE or written
+# from the final database there. The top's GDS holds the partition's layout. The release 1.1 levels are handed off
+# from build, the release 1.2 ECO levels from its ECO folder.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+ECO_HANDOFF_DIR := $(BUILD_DIR)/eco/handoff
 HANDOFF_MODES := func shift
-HANDOFF_SESSION = BLOCK=$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/handoff.tcl
+HANDOFF_SESSION = BLOCK=$(1) BUILD_DIR=$(2) HANDOFF_DIR=$(3)/$(1) PARTITION_VIEWS=$(2)/demod_part/views $(OPENROAD) flow/lib/handoff.tcl
 define handoff_views
 # The final stage writes the netlist with supplies beside the plain one.
-$(BUILD_DIR)/$(1)/final_pg.v: $(BUILD_DIR)/$(1)/final.odb
+$(2)/$(1)/final_pg.v: $(2)/$(1)/final.odb
 
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD_DIR)/$(1)/final.gds
+$(3)/$(1)/$(1).gds: $(2)/$(1)/final.gds
 	mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF_DIR)/$(1)/$(1).lef: $(BUILD_DIR)/$(1)/views/$(1).lef
+$(3)/$(1)/$(1).lef: $(2)/$(1)/views/$(1).lef
 	mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(BUILD_DIR)/$(1)/views/$(1)_%.lib
+$(3)/$(1)/$(1)_%.lib: $(2)/$(1)/views/$(1)_%.lib
 	mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF_DIR)/$(1)/$(1).v: $(BUILD_DIR)/$(1)/final.v
+$(3)/$(1)/$(1).v: $(2)/$(1)/final.v
 	mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF_DIR)/$(1)/$(1)_pg.v: $(BUILD_DIR)/$(1)/final_pg.v
+$(3)/$(1)/$(1)_pg.v: $(2)/$(1)/final_pg.v
 	mkdir -p $$(@D) && cp $$< $$@
 
-$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) &: $(BUILD_DIR)/$(1)/final.odb flow/lib/handoff.tcl
-	mkdir -p $(HANDOFF_DIR)/$(1)
-	VIEW=spef $(HANDOFF_SESSION) > $(HANDOFF_DIR)/$(1)/spef.log 2>&1
-	grep '^handoff:' $(HANDOFF_DIR)/$(1)/spef.log
+$(foreach corner,$(VIEW_CORNERS),$(3)/$(1)/$(1)_$(corner).spef) &: $(2)/$(1)/final.odb flow/lib/handoff.tcl
+	mkdir -p $(3)/$(1)
+	VIEW=spef $(call HANDOFF_SESSION,$(1),$(2),$(3)) > $(3)/$(1)/spef.log 2>&1
+	grep '^handoff:' $(3)/$(1)/spef.log
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc $(BUILD_DIR)/$(1)/final.odb flow/lib/handoff.tcl \
-  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
-	VIEW=sdc MODE=$$* $(HANDOFF_SESSION) > $(HANDOFF_DIR)/$(1)/sdc_$$*.log 2>&1
-	grep '^handoff:' $(HANDOFF_DIR)/$(1)/sdc_$$*.log
+$(3)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc $(2)/$(1)/final.odb flow/lib/handoff.tcl \
+  $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)/$(1)_$(corner).spef)
+	VIEW=sdc MODE=$$* $(call HANDOFF_SESSION,$(1),$(2),$(3)) > $(3)/$(1)/sdc_$$*.log 2>&1
+	grep '^handoff:' $(3)/$(1)/sdc_$$*.log
 
-HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _pg.v \
+$(4)-$(1): $(addprefix $(3)/$(1)/$(1),.gds .lef .v _pg.v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
-handoff-$(1): $$(HANDOFF_FILES_$(1))
 endef
 
-$(eval $(call handoff_views,demod_part))
-$(eval $(call handoff_views,neiva_demod))
+$(eval $(call handoff_views,demod_part,$(BUILD_DIR),$(HANDOFF_DIR),handoff))
+$(eval $(call handoff_views,neiva_demod,$(BUILD_DIR),$(HANDOFF_DIR),handoff))
+$(eval $(call handoff_views,demod_part,$(BUILD_DIR)/eco,$(ECO_HANDOFF_DIR),eco-handoff))
+$(eval $(call handoff_views,neiva_demod,$(BUILD_DIR)/eco,$(ECO_HANDOFF_DIR),eco-handoff))
+
+.PHONY: eco-handoff eco-handoff-demod_part eco-handoff-neiva_demod handoff-release-1.1
+eco-handoff: eco-handoff-demod_part eco-handoff-neiva_demod
+handoff-release-1.1: handoff-demod_part handoff-neiva_demod
 
 # H-TREE TABLE AND BLOCK PICTURE
 # The buffer table of doc/htree.rst is written from the final top database and committed with the document.
@@ -332,10 +339,12 @@ ci-flow: $(BUILD_DIR)/demod_part/5_place.odb
 	$(MAKE) --no-print-directory check-floorplan LEVELS=demod_part
 
 # Floorplan and scan targets of each level, at the floorplan (utilization) and after placement (chains).
+# The ECO layouts are checked at their final stage.
 LEVELS ?= demod_part neiva_demod
-check-floorplan: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/5_place.odb)
+FLOORPLAN_STAGES ?= 3_floorplan 5_place
+check-floorplan: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/$(lastword $(FLOORPLAN_STAGES)).odb)
 	for level in $(LEVELS); do \
-	  for stage in 3_floorplan 5_place; do \
+	  for stage in $(FLOORPLAN_STAGES); do \
 	    log=$(BUILD_DIR)/$$level/check_floorplan_$$stage.log; \
 	    BLOCK=$$level STAGE=$$stage PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)' $$log; [ $$status -eq 0 ] || { grep -E '^FAIL:' $$log; exit 1; }; \
@@ -408,24 +417,56 @@ include flow/checks.mk
 include flow/flat.mk
 
 # SIGN-OFF
-# Every level from its committed sources to GDS, the sign-off tool on each level, then the project's own checks.
-# The partition's sign-off runs while the top is built; the top's waits for it, since its levels check reads the
-# partition's verdict on the same GDS. Every part runs and leaves its exit status; the target fails if any failed.
+# Release 1.2: the ECO levels from the committed sources and patches, the sign-off tool on each, then the
+# project's own checks on the ECO layouts. The partition's sign-off runs while the top is patched; the top's waits
+# for it, since its levels check reads the partition's verdict on the same GDS. Every part runs and leaves its exit
+# status; the target fails if any failed. signoff-release-1.1 signs off the release 1.1 layouts the same way.
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS := scan-sim four-state flat-timing check-tm2-spacing check-floorplan check-kept-registers check-hold-buffers
-.PHONY: signoff signoff-parts signoff-demod_part signoff-neiva_demod signoff-own-checks own-checks own-checks-fail
-signoff:
+.PHONY: signoff signoff-eco-parts signoff-demod_part_eco signoff-neiva_demod_eco signoff-eco-own-checks eco-own-checks
+.PHONY: signoff-release-1.1 signoff-parts signoff-demod_part signoff-neiva_demod signoff-own-checks own-checks own-checks-fail
+
+# $(call signoff_parts,TARGET,PARTS)
+define signoff_parts
 	mkdir -p $(SIGNOFF_OUT)
-	rm -f $(SIGNOFF_OUT)/*.status
-	$(MAKE) --no-print-directory -j 3 signoff-parts || true
+	rm -f $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .status,$(2)))
+	$(MAKE) --no-print-directory -j 3 $(1) || true
 	status=0; \
-	for part in demod_part neiva_demod own-checks; do \
+	for part in $(2); do \
 	  result=$$(cat $(SIGNOFF_OUT)/$$part.status 2>/dev/null || echo missing); \
 	  echo "signoff: $$part exit status $$result"; \
 	  [ "$$result" = 0 ] || status=1; \
 	done; \
 	exit $$status
+endef
+
+signoff:
+	$(call signoff_parts,signoff-eco-parts,demod_part_eco neiva_demod_eco eco-own-checks)
+
+signoff-eco-parts: signoff-demod_part_eco signoff-neiva_demod_eco signoff-eco-own-checks
+
+signoff-demod_part_eco: eco-handoff-demod_part
+	signoff run signoff/demod_part_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/demod_part_eco; \
+	  echo $$? > $(SIGNOFF_OUT)/demod_part_eco.status
+
+signoff-neiva_demod_eco: eco-handoff-neiva_demod signoff-demod_part_eco
+	signoff run signoff/neiva_demod_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/neiva_demod_eco; \
+	  echo $$? > $(SIGNOFF_OUT)/neiva_demod_eco.status
+
+signoff-eco-own-checks: eco-handoff
+	$(MAKE) --no-print-directory eco-own-checks; echo $$? > $(SIGNOFF_OUT)/eco-own-checks.status
+
+# The own checks read the ECO layouts from the ECO folder. Its files are made by the ECO rules of this make, so
+# the inner make, whose release stage rules would point into that folder, must take them as they are.
+ECO_CHECK_FILES := $(foreach level,demod_part neiva_demod,$(addprefix $(ECO_DIR)/$(level)/,1_synth.v final.odb \
+  final.def final.v final_pg.v final.spef final.gds scan.log))
+eco-own-checks: eco-handoff $(ECO_DIR)/demod_part/scan.log $(ECO_DIR)/neiva_demod/scan.log
+	$(MAKE) --no-print-directory -k BUILD_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_CHECK_FILES)) \
+	  SCAN_SEGMENTS=scan.log FLOORPLAN_STAGES=final $(OWN_CHECKS)
+
+signoff-release-1.1:
+	$(call signoff_parts,signoff-parts,demod_part neiva_demod own-checks)
 
 signoff-parts: signoff-demod_part signoff-neiva_demod signoff-own-checks
 
@@ -437,7 +478,7 @@ signoff-neiva_demod: handoff-neiva_demod signoff-demod_part
 	signoff run signoff/neiva_demod.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/neiva_demod; \
 	  echo $$? > $(SIGNOFF_OUT)/neiva_demod.status
 
-signoff-own-checks: handoff
+signoff-own-checks: handoff-release-1.1
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS); echo $$? > $(SIGNOFF_OUT)/own-checks.status
 
 own-checks: $(OWN_CHECKS)

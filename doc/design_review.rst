@@ -179,3 +179,73 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
      - measured on the release layouts: 3.717, 2.401 and 1.687 ns at the slow, typical and fast corners, published
        with the tolerances in doc/integration.rst; every stream port meets its budget from that reference (the
        least margin is +0.142 ns, ``s_axis_*`` input hold at the fast corner; runs/r12_release.rst)
+   * - B-1
+     - Found by the partition bench of release 1.1 (runs/r13_release_1_1.rst). With ``rst_n`` alone, the ring side
+       saw ``loaded`` fall and started the reload with the master copy of that moment. A write that landed while
+       the request waited for the core was not carried: ``settings_valid`` rose with the old value, and the write
+       followed in a second transfer.
+     - high
+     - Release 1.2 patch (eco/settings_reload_rtl.patch): either reset clears the handshake on both sides, and
+       each side leaves that reset through a reset synchronizer of its own clock, so the reload starts after both
+       releases and carries every write taken before them.
+     - proof ``make proof-settings``, ``+test=reset_release`` and ``+test=reset_core`` of the partition bench
+       (writes in each phase of the reload), ``+test=reset_core`` of the top bench
+     - proof holds on the patched module and fails on 1.1; the bench cases fail on 1.1 and pass patched
+       (runs/r14_settings_eco.rst)
+   * - E-1
+     - No routing method kept the other nets' wires: incremental global route gave DRT-1010 on a routed database,
+       and the detailed router moves neighbours and clock trunks. A full reroute had moved paths by 0.17 to
+       0.44 ns in closure.
+     - high
+     - Only the changed nets are routed, in a scratch session from the DEF in which every other net is held as
+       special wiring, and their wiring is spliced into the patched DEF. A held net that the router must cross is
+       released into the next round.
+     - no-op ECO ``make eco-noop-demod_part`` and its failing cases ``make eco-noop-demod_part-fails``, the
+       ECO's frozen and slack figures
+     - no-op: 51 nets rerouted, no other net changed, slack within 0.14 ps; partition ECO: 28 nets rerouted,
+       setup 0.0567 to 0.0561 ns (runs/r14_settings_eco.rst)
+   * - E-2
+     - With both resets low and ``ring_rst_n`` released first, the reload of the defaults waited for the core, a
+       write of ``BURST_BITS`` = 100 landed, and ``settings_valid`` rose with 256. Clearing ``ring_loaded`` on a
+       core reset alone fails the same way.
+     - high
+     - As B-1: the ring side's handshake stays in reset until ``rst_n`` is released too, so no transfer can start
+       before the release.
+     - ``+test=reset_both`` of the partition bench (a write on ring edges 3 to 8 after the ring release), the
+       proof's counterexample on 1.1 (tests/cases/settings_proof/release_1_1_cex.txt) is this case
+     - fails on 1.1, passes patched
+   * - E-3
+     - A rule that sets ``ring_loaded`` only at a completion with no write pending lets back-to-back broadcast
+       frames hold ``settings_valid`` low.
+     - medium
+     - The reload is one transfer, and ``ring_loaded`` is set by its completion whatever writes follow.
+     - proof (at most one transfer before ``ring_loaded`` rises), ``+test=reset_release`` of the partition bench
+       (broadcast frames back to back through a reload), the bench's 16-ring-cycle check
+     - holds; the bench check fails on a copy with the no-write-pending rule
+   * - E-4
+     - A write during ``rst_n`` followed by a ``ring_rst_n`` pulse while ``rst_n`` stays low returns the master
+       copy to the defaults, which the wording "every write before the release" contradicted.
+     - medium
+     - The interface notes state that the copy equals the master copy when ``settings_valid`` rises, which holds
+       every write after the last ``ring_rst_n`` release.
+     - ``+test=reset_both`` of the partition bench, the proof's first property
+     - passes
+   * - E-5
+     - The frozen table could not pass as described: swept gates show as removed cells and a new scan flop in the
+       clock tree.
+     - medium
+     - The ECO configurations keep pins, outline and placement with a start at the release database, and set
+       goals on cells added, removed and moved and on nets rerouted. The patch left no gate dead, so nothing was
+       swept and no ``except`` entry was needed.
+     - ``frozen`` and ``goals`` of signoff/demod_part_eco.toml and signoff/neiva_demod_eco.toml
+     - partition: frozen passes (10 cells added, none removed or moved)
+   * - E-6
+     - A 4-cycle ``rst_n`` with a transfer in flight could end before the ring side saw ``loaded`` fall, so the
+       core took the waiting request and ``settings_valid`` rose, then fell when the ring side answered.
+     - high
+     - The ring side no longer learns of a core reset through ``loaded``: the reset itself clears its handshake.
+       The proof models free clock ratios and phases, resets at any step and either resolution of every first
+       synchronizer stage.
+     - proof, ``+test=reset_core`` of the partition bench (a second 4-cycle ``rst_n`` in each ring cycle of the
+       reload, with and without a write)
+     - proof holds; the bench case fails on 1.1 and passes patched
