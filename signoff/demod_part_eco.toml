@@ -1,8 +1,11 @@
 include = "signoff/demod_part.limits.toml"
 design = "designs/demod_part_eco.json"
 
+# The reference netlist is the release synthesis with the same patch applied (scripts/eco_netlist_patch.py). A new
+# synthesis of the patched RTL numbers the registers of a bus differently (copy_q_sg13g2_dfrbpq_1_Q_12 is bit 23
+# in the release and bit 24 in the new run), so it cannot be compared register by register with the patched layout.
 [files]
-synth = "build/eco/demod_part/1_synth.v"
+synth = "build/eco/demod_part/1_synth_eco.v"
 odb = "build/eco/demod_part/final.odb"
 gds = "build/eco/demod_part/final.gds"
 

@@ -4,8 +4,10 @@ design = "designs/neiva_demod_eco.json"
 # equivalence and mutant runs half an hour each; every tool time-out is multiplied by this factor.
 patience = 4
 
+# The reference netlist is the release synthesis with the same patch applied (scripts/eco_netlist_patch.py), since
+# a new synthesis numbers the registers of a bus differently from the release.
 [files]
-synth = "build/eco/neiva_demod/1_synth.v"
+synth = "build/eco/neiva_demod/1_synth_eco.v"
 odb = "build/eco/neiva_demod/final.odb"
 gds = "build/eco/neiva_demod/final.gds"
 
