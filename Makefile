@@ -446,11 +446,11 @@ signoff:
 
 signoff-eco-parts: signoff-demod_part_eco signoff-neiva_demod_eco signoff-eco-own-checks
 
-signoff-demod_part_eco: eco-handoff-demod_part
+signoff-demod_part_eco: eco-handoff-demod_part $(ECO_DIR)/demod_part/1_synth_eco.v
 	signoff run signoff/demod_part_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/demod_part_eco; \
 	  echo $$? > $(SIGNOFF_OUT)/demod_part_eco.status
 
-signoff-neiva_demod_eco: eco-handoff-neiva_demod signoff-demod_part_eco
+signoff-neiva_demod_eco: eco-handoff-neiva_demod $(ECO_DIR)/neiva_demod/1_synth_eco.v signoff-demod_part_eco
 	signoff run signoff/neiva_demod_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/neiva_demod_eco; \
 	  echo $$? > $(SIGNOFF_OUT)/neiva_demod_eco.status
 

@@ -293,6 +293,8 @@ def main():
     env.setdefault("BUILD_DIR", "build")
     env.setdefault("SCAN_STAGE", "final")
     env.setdefault("PARTITION_VIEWS", f"{env['BUILD_DIR']}/{arguments.partition}/views")
+    # An ECO adds flops to the chains after placement, so its layouts name a report of their own.
+    env.setdefault("SCAN_SEGMENTS", "5_place.log")
     root = os.path.join(env["BUILD_DIR"], "scan_sim")
     os.makedirs(root, exist_ok=True)
     models = write_cells(root)
@@ -305,7 +307,7 @@ def main():
         os.makedirs(work, exist_ok=True)
 
         # Lengths: every partition instance's whole chain, then the level's own segment.
-        segments = read_segments(f"{env['BUILD_DIR']}/{level}/5_place.log")
+        segments = read_segments(f"{env['BUILD_DIR']}/{level}/{env['SCAN_SEGMENTS']}")
         if level not in netlists:
             netlists[level] = write_netlist(level, root, env, segments)
         counts = count_instances(netlists[level], level)
@@ -316,7 +318,7 @@ def main():
         designs = [netlists[level]]
         lengths = dict(segments)
         if partitions:
-            partition_segments = read_segments(f"{env['BUILD_DIR']}/{arguments.partition}/5_place.log")
+            partition_segments = read_segments(f"{env['BUILD_DIR']}/{arguments.partition}/{env['SCAN_SEGMENTS']}")
             if arguments.partition not in netlists:
                 netlists[arguments.partition] = write_netlist(arguments.partition, root, env, partition_segments)
             designs.append(netlists[arguments.partition])

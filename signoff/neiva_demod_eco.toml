@@ -55,6 +55,24 @@ reason = "scan flops are swapped in after synthesis and chains are stitched afte
 start = "build/neiva_demod/final.odb"
 keep = ["pins", "outline", "placement"]
 
+# The patch adds the same 10 cells as in the partition, and hold repair in shift one delay cell on the scan input
+# of the clk-side synchronizer. The 29 nets whose pins change and the delay cell's net are rerouted.
+[[goal]]
+figure = "cells_added"
+max = 11
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 30
+
 # CLOCK DOMAIN CROSSINGS
 # Settings move from ring_clk to clk and status from clk to ring_clk by request and acknowledge handshakes.
 [[crossing]]

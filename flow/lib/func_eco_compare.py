@@ -84,11 +84,13 @@ def main():
         print(f"func_eco_compare: FAIL: {name} differs but was not meant to be rerouted")
         failed = True
     # A rerouted net may come back exactly as it was. It counts as rerouted only if its wiring is the one that the
-    # scratch session wrote.
+    # scratch session wrote. A session lists every other net without wiring, since it held them as special nets, so
+    # a later session replaces only the nets that it routed.
     if args.routed:
         scratch = {}
         for path in args.routed:
-            scratch.update(net_entries(path)[1])
+            scratch.update((name, lines) for name, lines in net_entries(path)[1].items()
+                           if any("+ ROUTED" in line for line in lines))
         for name in sorted(rerouted):
             if name not in scratch or scratch[name] != patched.get(name):
                 print(f"func_eco_compare: FAIL: {name} does not carry the wiring of the routing session")
