@@ -255,7 +255,8 @@ proc next_in_chain {net} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             set pin [[$iterm getMTerm] getName]
-            if {[string match sg13g2_buf_* [$master getName]]} {
+            # Hold repair puts delay cells on scan paths of a routed layout.
+            if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
             } elseif {$pin eq "SCD"} {
                 lappend found [list flop $inst]

@@ -49,22 +49,42 @@ named.
 
 ## Status
 
-Signed off. `signoff run --release` gives SIGNOFF PASS at both levels (runs/r13_release_1_1.rst):
+Release 1.1 is signed off. `signoff run --release` gives SIGNOFF PASS at both levels (runs/r13_release_1_1.rst):
 
 - `demod_part`: 30 checks passed, with its own bench: mutants 26 of 30 and 19 of 20, coverage 99.6% / 99.0%,
   gatesim on the synthesised and final netlists, DRC 3 of 3 and LVS, setup +0.057 ns and hold +0.107 ns.
 - `neiva_demod`: 31 checks passed, levels among them, with the top's antenna check now covering the wires into
   the partitions. DRC and LVS read the partitions as black boxes, which the partition's own run checks.
 
-One `make signoff` from a fresh clone of c3ca692 with an empty build folder gave SIGNOFF PASS at both levels in
-one invocation, with every own check passing, and wrote the same figures as the committed records.
+One `make signoff` from a fresh clone of c3ca692 (the target is now `make signoff-release-1.1`) with an empty build
+folder gave SIGNOFF PASS at both levels in one invocation, with every own check passing, and wrote the same
+figures as the committed records.
 
-The project's own checks pass on these layouts: flat timing across both levels with all four partition contexts
-(84 of 84 judgements over three corners and both modes), scan shift in the planned chain order, four-state,
-TopMetal2 spacing, floorplan, lane registers and the hold and delay cell share.
+Release 1.2, the settings reload fix, is built and not yet signed off (runs/r14_settings_eco.rst). RELEASE_12_STATUS
 
-A plain `make signoff` runs `signoff run --record`, and `make signoff SIGNOFF_RECORD=--release` the release
-run.
+## Release 1.2 (in progress)
+
+Release 1.1 holds a fault that software can see: a register written while `rst_n` is held low reaches the `clk`
+copy only in the transfer after the reload, so the first windows after the release can use the old `BURST_BITS`,
+`SYNC_THRESHOLD` or `PART_ENABLE`. Release 1.2 fixes it as an ECO on both signed-off databases, and release 1.1
+behaves as its note below says.
+
+- The fix (eco/settings_reload_rtl.patch): either reset clears the settings handshake on both sides, and each side
+  leaves that reset through a two-flop reset synchronizer of its own clock, so the reload carries every write
+  taken before the release and `settings_valid` falls only at a reset. Each ring node gains four scan flops and
+  four gates; no port of either level changes. `settings_valid` rises at most 16 ring cycles after the later
+  release (doc/interface.rst, Reload time).
+- The proof of the handshake (`make proof-settings`, formal/): free clock ratio and phase, resets at any step,
+  either resolution of every first synchronizer stage. It passes on the patched module and fails on release 1.1.
+- The benches (eco/settings_reload_tb.patch) add the failing cases; each fails on release 1.1 and passes patched.
+- The ECO (`make func-eco-LEVEL`) patches each level's release database: new cells in free sites beside the node,
+  no release cell moved, only the changed nets routed while every other net keeps its wires.
+- The release RTL, benches and flow are unchanged, so `make signoff-release-1.1` still rebuilds and signs off the
+  release 1.1 layouts.
+
+| Target | Limit | Measured on the ECO layouts | Where |
+|---|---|---|---|
+RELEASE_12_TABLE
 
 ## Release 1.1
 
@@ -119,9 +139,14 @@ signs the design off), Yosys with read_slang, OpenROAD and OpenSTA (`sta`), KLay
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command: model self-test, bench, coverage and mutants on both levels through `signoff run --only lock,design,bench,coverage,mutants`, flow of `demod_part` to placement with its constraint, macro and supply checks, the floorplan check, the lane-register count, the RTL equivalence with the frozen modules, and `signoff run --early` on both levels |
-| `make` or `make handoff` | every stage of both levels and the hand-off views in `build/handoff/LEVEL/`: GDS, abstract LEF, Liberty at slow, typical and fast, netlists, SPEF per corner and SDC per mode (doc/handoff.rst) |
-| `make signoff` | everything `make` builds, `signoff run --record` on `demod_part` (while the top is built) and then on `neiva_demod`, and the project's own checks (scan shift, four-state run, flat timing, TopMetal2 spacing, floorplan, lane registers, hold and delay cells); `make signoff SIGNOFF_RECORD=--release` runs sign-off with the release bars instead |
+| `.ci/run` (runs `make ci`) | the test command: model self-test, bench, coverage and mutants on both levels through `signoff run --only lock,design,bench,coverage,mutants`, flow of `demod_part` to placement with its constraint, macro and supply checks, the floorplan check, the lane-register count, the RTL equivalence with the frozen modules, `signoff run --early` on both levels, and for release 1.2 the patches applied, `signoff run --only lock,design,bench` on both ECO configurations and the handshake proof |
+| `make` or `make handoff` | every stage of both release levels, the release 1.2 ECO of each and its hand-off views in `build/eco/handoff/LEVEL/`: GDS, abstract LEF, Liberty at slow, typical and fast, netlists, SPEF per corner and SDC per mode (doc/handoff.rst); `make handoff-release-1.1` gives the release 1.1 views in `build/handoff/LEVEL/` |
+| `make signoff` | everything `make` builds, `signoff run --record` on `demod_part_eco` (while the top is patched) and then on `neiva_demod_eco`, and the project's own checks on the ECO layouts (scan shift, four-state run, flat timing, TopMetal2 spacing, floorplan, lane registers, hold and delay cells); `make signoff SIGNOFF_RECORD=--release` runs sign-off with the release bars instead, and `make signoff-release-1.1` does the same for the release 1.1 configurations and layouts |
+| `make eco-src`, `make eco-synth` | the release RTL and benches copied to `build/eco/src` with the patches of eco/ applied (a patch that needs fuzz or offset fails), the copy synthesized, and each level's equivalence reference (the release synthesis with the same patch, scripts/eco_netlist_patch.py) |
+| `make proof-settings`, `make proof-settings-fails`, `make settings-cex` | the settings handshake proof on the patched and the release 1.1 module, its failing case, and the counterexample table of tests/cases/settings_proof |
+| `make func-eco-LEVEL`, `make eco-gds-LEVEL`, `make eco-views-LEVEL`, `make eco-image-LEVEL` | the ECO of a level on its release database with its figures against the release, its GDS, views and picture |
+| `make eco-noop-demod_part`, `make eco-noop-demod_part-fails` | the routing method proved as a no-op ECO on the release partition, and its checks refusing bad inputs |
+| `make eco-scan-sim`, `make eco-scan-fails` | scan shift on the ECO layouts with their chain reports, and the refused bad inputs |
 | `make own-checks-fail` | each of the project's own checks refusing a bad input |
 | `make place`, `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make size-LEVEL`, `make final-LEVEL` | the flow up to one stage; each stage reruns only when the content of its inputs changes |
 | `make flat-timing` | timing across both levels in both modes with each level's SPEF, the clock-tree targets, the stream ports from the mean arrival at the top's registers and each partition port group in its four contexts |
