@@ -185,3 +185,25 @@ corners. Overflow and DRC are not measured before routing.
      - 0 (sign-off decks, DRC 3 of 3, LVS)
      - SIGNOFF PASS with the release bars, 31 passed, levels among them; antenna check covers the partition inputs;
        240.5 mW, IR 0.102%
+   * - r14_settings_eco
+     - demod_part
+     - release 1.2 ECO on the release database: 10 cells added, 28 nets rerouted, nothing moved;
+       ``signoff run --record``
+     - +0.056 (sign-off)
+     - 0
+     - +0.107 (sign-off, fast)
+     - 0
+     - 0 (sign-off decks, DRC 3 of 3, LVS)
+     - SIGNOFF FAIL, 29 passed: rtl failed under load and passes alone (7 of 7); mutants 26 of 30 and 19 of 20;
+       57.9 mW, IR passes
+   * - r14_settings_eco
+     - neiva_demod
+     - release 1.2 ECO on the release database with the patched partition's views: 11 cells added, 30 nets
+       rerouted, nothing moved; ``signoff run --record``
+     - +0.203 (sign-off)
+     - 0
+     - +0.065 (sign-off, fast)
+     - 0
+     - not run (waits for the partition's passing run)
+     - SIGNOFF FAIL, 26 passed: power, IR, DRC, LVS and levels need the partition's verdict; mutants 28 of 30 and
+       15 of 20

@@ -13,6 +13,20 @@ demod_part,setup_slack_ns,0.056669
 demod_part,synth_cells,46448
 demod_part,timed_endpoints,27009
 demod_part,wire_length_um,2.90495e+06
+demod_part_eco,bench_window_cycles,3714
+demod_part_eco,cell_area_um2,980846
+demod_part_eco,core_area_um2,2.59604e+06
+demod_part_eco,die_area_um2,2.6156e+06
+demod_part_eco,excepted_endpoints,2526
+demod_part_eco,exceptions,22
+demod_part_eco,hold_slack_ns,0.106968
+demod_part_eco,max_delays_ns,48.695
+demod_part_eco,period_ns,8.695
+demod_part_eco,power_mw,57.9023
+demod_part_eco,setup_slack_ns,0.056097
+demod_part_eco,synth_cells,46458
+demod_part_eco,timed_endpoints,27029
+demod_part_eco,wire_length_um,2.90596e+06
 neiva_demod,bench_cycles,30235
 neiva_demod,bench_window_cycles,3857
 neiva_demod,bench_window_interval_cycles,1024
@@ -30,3 +44,19 @@ neiva_demod,setup_slack_ns,0.202833
 neiva_demod,synth_cells,3379
 neiva_demod,timed_endpoints,6680
 neiva_demod,wire_length_um,914690
+neiva_demod_eco,bench_cycles,30235
+neiva_demod_eco,bench_window_cycles,3857
+neiva_demod_eco,bench_window_interval_cycles,1024
+neiva_demod_eco,block_bursts_per_s,112305
+neiva_demod_eco,cell_area_um2,127630
+neiva_demod_eco,core_area_um2,1.17017e+07
+neiva_demod_eco,die_area_um2,1.17424e+07
+neiva_demod_eco,excepted_endpoints,2178
+neiva_demod_eco,exceptions,22
+neiva_demod_eco,hold_slack_ns,0.065415
+neiva_demod_eco,max_delays_ns,48.695
+neiva_demod_eco,period_ns,8.695
+neiva_demod_eco,setup_slack_ns,0.202631
+neiva_demod_eco,synth_cells,3389
+neiva_demod_eco,timed_endpoints,6700
+neiva_demod_eco,wire_length_um,916597

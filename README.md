@@ -60,7 +60,10 @@ One `make signoff` from a fresh clone of c3ca692 (the target is now `make signof
 folder gave SIGNOFF PASS at both levels in one invocation, with every own check passing, and wrote the same
 figures as the committed records.
 
-Release 1.2, the settings reload fix, is built and not yet signed off (runs/r14_settings_eco.rst). RELEASE_12_STATUS
+Release 1.2, the settings reload fix, is built and not yet signed off (runs/r14_settings_eco.rst). Its record runs: `demod_part_eco` SIGNOFF FAIL with 29 checks passed and `rtl` failed under load (the same check
+alone passes 7 of 7); `neiva_demod_eco` 26 checks passed, with power, IR, DRC, LVS and levels waiting for a passing
+partition run. The release runs and a clean `make signoff` are still to run. The own checks pass on both ECO
+layouts.
 
 ## Release 1.2 (in progress)
 
@@ -84,7 +87,17 @@ behaves as its note below says.
 
 | Target | Limit | Measured on the ECO layouts | Where |
 |---|---|---|---|
-RELEASE_12_TABLE
+| `settings_valid` after a reset | at most 16 ring cycles (derived: 14) | longest 8.3 ring cycles in the partition bench | doc/interface.rst, Reload time; partition bench |
+| handshake proof | holds on the patch, fails on release 1.1 | every property proved (abc pdr, 8 s); release 1.1 fails at step 39 | `make proof-settings` |
+| line and branch coverage of the bench | 90% each | partition 99.6% / 99.0%; top 99.6% / 99.4% | `signoff run`, coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 19 of 20; top 28 of 30 and 15 of 20 | `signoff run`, mutants |
+| setup and hold slack | not negative | partition +0.056 / +0.107 ns; top +0.203 / +0.065 ns | `signoff run --record`, slack |
+| flat setup and hold across both levels | not negative | +0.388 / +0.164 ns (slow), +2.600 / +0.067 ns (fast), both modes, 84 of 84 | `make eco-own-checks` |
+| cells added, removed, moved (goals) | 10, 0, 0 (partition); 11, 0, 0 (top) | 10, 0, 0; 11, 0, 0 | `signoff run`, frozen and goals |
+| nets rerouted (goal) | 28 (partition), 30 (top) | 28; 30 | `signoff run`, frozen and goals |
+| DRC, LVS, IR of the partition | clean, 1.5% | DRC 3 of 3 with the extra rules, LVS, IR passes | `signoff run --record` |
+| scan chains flush | every chain, both levels | partition chains 4 and 7 at 836 and 254 flops, top 3,470 and 1,255; 0 mismatches | `make eco-scan-sim` |
+| hold and delay cells | under 10% of cell area | 1.89% (partition), 1.47% (top) | `make eco-own-checks` |
 
 ## Release 1.1
 
@@ -147,6 +160,7 @@ signs the design off), Yosys with read_slang, OpenROAD and OpenSTA (`sta`), KLay
 | `make func-eco-LEVEL`, `make eco-gds-LEVEL`, `make eco-views-LEVEL`, `make eco-image-LEVEL` | the ECO of a level on its release database with its figures against the release, its GDS, views and picture |
 | `make eco-noop-demod_part`, `make eco-noop-demod_part-fails` | the routing method proved as a no-op ECO on the release partition, and its checks refusing bad inputs |
 | `make eco-scan-sim`, `make eco-scan-fails` | scan shift on the ECO layouts with their chain reports, and the refused bad inputs |
+| `make eco-own-checks` | the project's own checks on the ECO layouts, as `make signoff` runs them |
 | `make own-checks-fail` | each of the project's own checks refusing a bad input |
 | `make place`, `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make size-LEVEL`, `make final-LEVEL` | the flow up to one stage; each stage reruns only when the content of its inputs changes |
 | `make flat-timing` | timing across both levels in both modes with each level's SPEF, the clock-tree targets, the stream ports from the mean arrival at the top's registers and each partition port group in its four contexts |
