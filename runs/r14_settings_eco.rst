@@ -334,7 +334,10 @@ The top's run (SIGNOFF FAIL, 26 passed) passed every check that reads only its o
 frozen (11 cells added, none removed or moved), goals 7 of 7, slack (setup +0.203 ns, hold +0.065 ns), bench 15
 of 15, gatesim 22 of 22, coverage, mutants (28 of 30, 15 of 20). Power, IR, DRC, LVS and levels stopped with
 ``macro.report: there is no file build/signoff/demod_part_eco/report.json``, because the partition's run had not
-ended when the top's started; they read the partition's verdict. An earlier top run was stopped when the top's
+ended when the top's started; they read the partition's verdict. Once it had ended, ``signoff run --only
+power,ir,drc,lvs,levels`` (build/eco/so/top_rest) passed power (4 of 4) and IR (2 of 2, 0.10% on VDD and 0.08% on
+VSS); its DRC, LVS and levels had not finished when this record was written, and levels cannot pass while the
+partition's run says FAIL. An earlier top run was stopped when the top's
 ECO was rebuilt under it (the test_mode fix below).
 
 The top's ECO first put the three ``test_mode`` bypass inputs on a ``scan_en`` leaf: the release's timing repair
