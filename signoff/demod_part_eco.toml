@@ -1,5 +1,9 @@
 include = "signoff/demod_part.limits.toml"
 design = "designs/demod_part_eco.json"
+# The rtl check's proof over the patched netlist took 540 s on an otherwise quiet machine; in the first record
+# run, with other runs beside it, it passed its time-out and fell back to a read that left 899 registers unmatched
+# (runs/r14_settings_eco.rst). Every tool time-out is doubled; no bar changes.
+patience = 2
 
 # The reference netlist is the release synthesis with the same patch applied (scripts/eco_netlist_patch.py). A new
 # synthesis of the patched RTL numbers the registers of a bus differently (copy_q_sg13g2_dfrbpq_1_Q_12 is bit 23
