@@ -56,6 +56,7 @@ neiva_demod_eco,exceptions,22
 neiva_demod_eco,hold_slack_ns,0.065415
 neiva_demod_eco,max_delays_ns,48.695
 neiva_demod_eco,period_ns,8.695
+neiva_demod_eco,power_mw,240.52
 neiva_demod_eco,setup_slack_ns,0.202631
 neiva_demod_eco,synth_cells,3389
 neiva_demod_eco,timed_endpoints,6700
