@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work. Each finding 
 and the plan was fixed. A second reading of the plan gave five more cases (R2-1 to R2-5), and a reading of the
 closure decisions after the second pass three more (C-1 to C-3). A reading of the release 1.2 plan for the
 settings reload fix (B-1, found by the release 1.1 partition bench) gave six more (E-1 to E-6), whose status is
-that of the ECO layouts (runs/r14_settings_eco.rst). Bench runs are named by their ``+test`` argument.
+that of the ECO layouts, signed off as release 1.2 (runs/r14_settings_eco.rst). Bench runs are named by their ``+test`` argument.
 The status column gives the state after the release 1.1 sign-off (runs/r13_release_1_1.rst), on the layouts of
 the release run (runs/r12_release.rst), with the top's bench at 15 of 15 items passed and the partition's own
 bench (tb/demod_part_tb.sv) at 14 of 14.
@@ -240,7 +240,8 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
        goals on cells added, removed and moved and on nets rerouted. The patch left no gate dead, so nothing was
        swept and no ``except`` entry was needed.
      - ``frozen`` and ``goals`` of signoff/demod_part_eco.toml and signoff/neiva_demod_eco.toml
-     - frozen passes at both levels: partition 10 cells added, top 11, none removed or moved; goals hold
+     - frozen and goals pass at both levels in the record and release runs and the fresh-clone ``make signoff``:
+       partition 10 cells added, top 11, none removed or moved, 28 and 30 nets rerouted (runs/r14_settings_eco.rst)
    * - E-6
      - A 4-cycle ``rst_n`` with a transfer in flight could end before the ring side saw ``loaded`` fall, so the
        core took the waiting request and ``settings_valid`` rose, then fell when the ring side answered.

@@ -287,14 +287,61 @@ release netlist and ``copy_q[24]`` in the new one). The reference is now the rel
 both levels. That run also gave the reset entry that crossings needed: each domain's synchronized reset now also
 resets flops of the other domain through the new synchronizers.
 
-The partition's run (SIGNOFF FAIL, 29 passed, ``rtl`` failed) passed DRC 3 of 3 with the kit's extra rules, LVS,
-antennas, routing, IR, power (57.9 mW on the partition's workload), frozen (10 cells added, none removed or moved,
-28 nets rerouted), goals 5 of 5, slack (setup +0.056 ns, hold +0.107 ns), crossings 9 of 9, equiv 6 of 6, bench 14
-of 14, gatesim 20 of 20, coverage and mutants (26 of 30, 19 of 20). Its ``rtl`` check failed with 899 of 6,357
-registers "differing" and 646 unmatched: it had fallen back to an optimised read of the RTL that merges registers,
-with the SAT effort at 100 conflicts, after 72 minutes beside three other runs. The same check alone on the same
-files (``signoff run --only rtl``, build/eco/so/part_rtl) passed 7 of 7 in 9 minutes, with 178 of 20,594 compare
-points left to the random runs, as in release 1.1 (170 of 20,582). The record run's verdict stands as FAIL.
+First record runs
+~~~~~~~~~~~~~~~~~
+
+The first partition record run (SIGNOFF FAIL, 29 passed, ``rtl`` failed) passed every other check. Its ``rtl``
+check failed with 899 of 6,357 registers "differing" and 646 unmatched: after 72 minutes beside three other runs it
+had fallen back to an optimised read of the RTL that merges registers, with the SAT effort at 100 conflicts. The
+same check alone on the same files (``signoff run --only rtl``) passed 7 of 7 in 9 minutes. The first top record
+run (SIGNOFF FAIL, 26 passed) passed every check that reads only its own files; power, IR, DRC, LVS and levels
+stopped with ``macro.report: there is no file build/signoff/demod_part_eco/report.json``, because the partition's
+run had not ended. An earlier top run was stopped when the top's ECO was rebuilt under it (the ``test_mode`` fix
+below). Both verdicts stood as FAIL, and the runs were repeated.
+
+signoff/demod_part_eco.toml now sets ``patience = 2``, which doubles every tool time-out and changes no bar (commit
+273ad9d). In the repeated record run the ``rtl`` check took 3,321 s beside a fresh-clone build, and in the release
+run 2,437 s, against 540 s alone, so the default time-out was within reach whenever the machine was shared.
+
+Record and release runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All four runs are on the ECO layouts of build/eco at commit 273ad9d, each at ``-j 4`` beside the fresh-clone run
+below, in the order record, then release; the top's runs read the partition's passing record run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Checks
+   * - ``demod_part_eco --record`` (79 min)
+     - SIGNOFF PASS
+     - 30 passed; not applicable: rebuilt, levels, faults, record. DRC 3 of 3 with the kit's extra rules (862
+       KLayout rules), LVS, antenna, routing, IR 0.090% (VDD) and 0.098% (VSS), power 57.9 mW, frozen (0 changes
+       to pins, outline and placement), goals 5 of 5 (10 cells added, 0 removed, 0 moved, 28 nets rerouted), slack
+       setup +0.056 ns and hold +0.107 ns, crossings, equiv, ``rtl`` 7 of 7 (178 of 20,594 compare points on the
+       random runs), bench, gatesim, coverage 99.6%, mutants 26 of 30 and 19 of 20
+   * - ``demod_part_eco --release`` (42 min)
+     - SIGNOFF PASS
+     - 31 passed; not applicable: rebuilt, levels, faults. Record 16 of 16 (every figure equal to the record
+       run's); DRC 3 of 3 without the extra rules, which the release bars leave out above 10,000 cells
+   * - ``neiva_demod_eco --record`` (70 min)
+     - SIGNOFF PASS
+     - 31 passed; not applicable: rebuilt, faults, record. Levels ("build/signoff/demod_part_eco/report.json says
+       PASS"), DRC (862 rules), LVS, IR 0.102% (VDD) and 0.079% (VSS), power 240.5 mW, frozen, goals 7 of 7 (11
+       cells added, 0 removed, 0 moved, 30 nets rerouted), slack setup +0.203 ns and hold +0.065 ns, equiv,
+       ``rtl`` (1,107 of 1,107 registers), bench, gatesim, coverage 99.6%, mutants 28 of 30 and 15 of 20
+   * - ``neiva_demod_eco --release`` (48 min)
+     - SIGNOFF PASS
+     - 32 passed; not applicable: rebuilt, faults. Levels and record 19 of 19
+
+runs/r14_signoff_excerpt.rst holds the check lines and verdicts of these runs and of the fresh-clone run.
+
+The partition's record run wrote the figures that runs/signoff.csv already held from the first run (the layout did
+not change); the top's added its power, 240.52 mW, which the first run had not measured. No survivor of either
+draw is in the patched logic (``settings_transfer``, the reset synchronizers, the ring nodes): the partition's are
+in ``matched_filter``, ``window_seq``, ``demod_part`` and ``sram_2p_512x32``, as in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -328,17 +375,10 @@ points left to the random runs, as in release 1.1 (170 of 20,582). The record ru
      - 57.9
      - 57.9
      - 240.5
-     - not measured (the partition's run had not ended)
+     - 240.5
 
-The top's run (SIGNOFF FAIL, 26 passed) passed every check that reads only its own files: equiv, rtl, crossings,
-frozen (11 cells added, none removed or moved), goals 7 of 7, slack (setup +0.203 ns, hold +0.065 ns), bench 15
-of 15, gatesim 22 of 22, coverage, mutants (28 of 30, 15 of 20). Power, IR, DRC, LVS and levels stopped with
-``macro.report: there is no file build/signoff/demod_part_eco/report.json``, because the partition's run had not
-ended when the top's started; they read the partition's verdict. Once it had ended, ``signoff run --only
-power,ir,drc,lvs,levels`` (build/eco/so/top_rest) passed power (4 of 4) and IR (2 of 2, 0.10% on VDD and 0.08% on
-VSS); its DRC, LVS and levels had not finished when this record was written, and levels cannot pass while the
-partition's run says FAIL. An earlier top run was stopped when the top's
-ECO was rebuilt under it (the test_mode fix below).
+Tree pins at the top
+~~~~~~~~~~~~~~~~~~~~
 
 The top's ECO first put the three ``test_mode`` bypass inputs on a ``scan_en`` leaf: the release's timing repair
 had swapped the inputs of ``clock_test_enable_sg13g2_or2_1_X``, and the ECO found its tree leaf through that
@@ -346,22 +386,35 @@ cell. No check saw it, since ``test_mode`` and ``scan_en`` are equal in both mod
 traces every tree pin of the added cells to its source at the top before routing and moves a wrong one; run on the
 partition's patched database it moves none.
 
+Fresh-clone run
+~~~~~~~~~~~~~~~
+
+``make signoff`` from a fresh clone of 273ad9d with an empty build folder, in one invocation, with the four runs
+above beside it: SIGNOFF PASS at ``demod_part_eco`` (29 passed) and at ``neiva_demod_eco`` (30 passed), and every
+own check on the ECO layouts passed; each part's exit status was 0. The clone lay where no locked limits stand
+beside it, so ``lock`` was not applicable there ("there is no ../shared/lock, so nothing was compared"); the record
+and release runs above passed it.
+
+It took 237 minutes: the release partition to its final database in 98 minutes, its ECO 11 minutes more, the
+release top and its ECO by 14:17 (2 hours 9 minutes in), the own checks by 14:55, the partition's sign-off in 81
+minutes (it ran while the top was patched and checked, with the kit's extra DRC rules) and the top's in 43.
+
+Both ECO DEFs are byte-identical to those of build/eco that the record and release runs read, and both GDS files
+are equal record by record apart from their date stamps. The clone's record runs wrote the same figures as the
+committed runs/signoff.csv. The own checks gave the figures listed above: flat timing +0.388 / +0.164 ns at the
+slow corner and +2.600 / +0.067 ns at the fast corner, every chain shifting with 0 mismatches (partition chains of 834
+to 836 flops and 254 on ``ring_clk``, the top's of 3,459 to 3,470 and 1,255).
+
 
 What is open
 ------------
 
-Release 1.2 is not signed off. Still to run, in this order:
-
-- ``signoff run --record`` on ``demod_part_eco`` with the machine otherwise idle, so that ``rtl`` keeps its full
-  effort, then on ``neiva_demod_eco`` once the partition's run has passed (power, IR, DRC, LVS and levels read it);
-- ``signoff run --release`` on both ECO configurations;
-- one ``make signoff`` from a fresh clone with an empty build folder, in one invocation.
-
-Also open:
+Release 1.2 is signed off: ``signoff run --record`` and then ``--release`` pass on both ECO configurations, and one
+``make signoff`` from a fresh clone passes at both ECO levels with every own check. Open:
 
 - The no-op ECO holds slack to within 1 ps of the release rather than to its rounded value, and a net rerouted in
   the no-op may come back with its release wiring; both are stated above.
 - The bench never saw a frame at the 3rd ``ring_clk`` edge after ``ring_rst_n`` go untaken, so the "no effect"
   branch of that check is unexercised.
 - The ECO stage traces tree pins to their source only at the top (``FUNC_ECO_TREE_LEVELS``); moving that check into
-  the leaf search of flow/lib/func_eco.tcl would rerun the partition's ECO, and was left until its sign-off.
+  the leaf search of flow/lib/func_eco.tcl would rerun the partition's ECO, and was left out of this release.

@@ -188,22 +188,34 @@ corners. Overflow and DRC are not measured before routing.
    * - r14_settings_eco
      - demod_part
      - release 1.2 ECO on the release database: 10 cells added, 28 nets rerouted, nothing moved;
-       ``signoff run --record``
+       ``signoff run --record`` (first FAIL on rtl under load, then with ``patience = 2``), then ``--release``
      - +0.056 (sign-off)
      - 0
      - +0.107 (sign-off, fast)
      - 0
      - 0 (sign-off decks, DRC 3 of 3, LVS)
-     - SIGNOFF FAIL, 29 passed: rtl failed under load and passes alone (7 of 7); mutants 26 of 30 and 19 of 20;
-       57.9 mW, IR passes
+     - SIGNOFF PASS in the record run (30 passed) and the release run (31 passed); mutants 26 of 30 and 19 of 20;
+       57.9 mW, IR 0.098%
    * - r14_settings_eco
      - neiva_demod
      - release 1.2 ECO on the release database with the patched partition's views: 11 cells added, 30 nets
-       rerouted, nothing moved; ``signoff run --record``
+       rerouted, nothing moved; ``signoff run --record`` (first FAIL: the partition's report was missing), then
+       ``--release``
      - +0.203 (sign-off)
      - 0
      - +0.065 (sign-off, fast)
      - 0
-     - not run (waits for the partition's passing run)
-     - SIGNOFF FAIL, 26 passed: power, IR, DRC, LVS and levels need the partition's verdict; mutants 28 of 30 and
-       15 of 20
+     - 0 (sign-off decks, DRC, LVS)
+     - SIGNOFF PASS in the record run (31 passed) and the release run (32 passed, levels among them); mutants 28 of
+       30 and 15 of 20; 240.5 mW, IR 0.102%
+   * - r14_settings_eco (clean run)
+     - both
+     - ``make signoff`` from a fresh clone of 273ad9d with an empty build folder: both release levels to GDS, both
+       ECOs, their sign-off with ``--record`` and the own checks on the ECO layouts
+     - +0.056 (partition), +0.203 (top), sign-off; +0.388 (flat)
+     - 0
+     - +0.107 (partition), +0.065 (top), sign-off; +0.067 (flat, fast)
+     - 0
+     - 0 (sign-off decks at both levels)
+     - SIGNOFF PASS at both ECO levels in one invocation, every own check passing, 237 minutes; ECO DEFs
+       byte-identical to the record runs' layouts and the same figures in runs/signoff.csv

@@ -19,7 +19,8 @@ partition budgets, the H-tree, the hand-off views and the design-review table.
 Every figure comes from the release 1.1 runs (runs/r13_release_1_1.rst): `signoff run --release` on both levels,
 and the own checks of `make signoff` from a fresh clone. The layouts, and so the own checks' figures, equal those
 of release 1.0 (runs/r12_release.rst). The RTL is the one frozen at 1a33447. Timing is the slow corner unless a corner is
-named.
+named. Release 1.2 adds 10 cells to the partition and 11 to the top by ECO; its own figures are in the
+Release 1.2 table below.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -49,23 +50,26 @@ named.
 
 ## Status
 
-Release 1.1 is signed off. `signoff run --release` gives SIGNOFF PASS at both levels (runs/r13_release_1_1.rst):
+Release 1.2 is signed off (runs/r14_settings_eco.rst). `signoff run --record` and then `signoff run --release` give
+SIGNOFF PASS on both ECO configurations:
 
-- `demod_part`: 30 checks passed, with its own bench: mutants 26 of 30 and 19 of 20, coverage 99.6% / 99.0%,
-  gatesim on the synthesised and final netlists, DRC 3 of 3 and LVS, setup +0.057 ns and hold +0.107 ns.
-- `neiva_demod`: 31 checks passed, levels among them, with the top's antenna check now covering the wires into
-  the partitions. DRC and LVS read the partitions as black boxes, which the partition's own run checks.
+- `demod_part_eco`: 31 checks passed in the release run, 30 in the record run (DRC 3 of 3 with the kit's extra
+  rules among them): frozen and goals (10 cells added, none removed or moved, 28 nets rerouted), mutants 26 of 30
+  and 19 of 20, coverage 99.6% / 99.0%, setup +0.056 ns and hold +0.107 ns.
+- `neiva_demod_eco`: 32 checks passed, levels among them: 11 cells added, none removed or moved, 30 nets rerouted,
+  mutants 28 of 30 and 15 of 20, setup +0.203 ns and hold +0.065 ns.
 
-One `make signoff` from a fresh clone of c3ca692 (the target is now `make signoff-release-1.1`) with an empty build
-folder gave SIGNOFF PASS at both levels in one invocation, with every own check passing, and wrote the same
-figures as the committed records.
+One `make signoff` from a fresh clone of 273ad9d with an empty build folder gave SIGNOFF PASS at both ECO levels in
+one invocation, with every own check passing, and built layouts equal to those of the runs above.
 
-Release 1.2, the settings reload fix, is built and not yet signed off (runs/r14_settings_eco.rst). Its record runs: `demod_part_eco` SIGNOFF FAIL with 29 checks passed and `rtl` failed under load (the same check
-alone passes 7 of 7); `neiva_demod_eco` 26 checks passed, with power, IR, DRC, LVS and levels waiting for a passing
-partition run. The release runs and a clean `make signoff` are still to run. The own checks pass on both ECO
-layouts.
+Release 1.1 stays signed off as its note below says, and `make signoff-release-1.1` still rebuilds and signs off
+its layouts.
 
-## Release 1.2 (in progress)
+## Release 1.2
+
+Release 1.2 is the content of commit 273ad9d, with the commits after it up to the one that carries this note,
+which add sign-off records and documents only. Its figures come from runs/r14_settings_eco.rst, and its layouts
+from `make` (`make handoff` gives its views in `build/eco/handoff/LEVEL/`).
 
 Release 1.1 holds a fault that software can see: a register written while `rst_n` is held low reaches the `clk`
 copy only in the transfer after the reload, so the first windows after the release can use the old `BURST_BITS`,
@@ -85,17 +89,30 @@ behaves as its note below says.
 - The release RTL, benches and flow are unchanged, so `make signoff-release-1.1` still rebuilds and signs off the
   release 1.1 layouts.
 
+At the ports: no port of either level is added, removed or moved, and the pins, outline and placement of both
+release databases are kept (`[frozen]` passes). What changes is behaviour at the ring: a register written while
+`rst_n` is held low now applies to the first window accepted after the release, `settings_valid` falls only when a
+reset is asserted, and it rises at most 16 ring cycles after the later release (14 derived). Release
+1.1 behaves as its note below says: such a write reaches the `clk` copy in the transfer after the reload, 24 ring
+cycles or more after the release.
+
+Open in release 1.2 (runs/r14_settings_eco.rst, What is open): the no-op ECO holds slack to within 1 ps of the
+release rather than to its rounded value; the bench never saw a frame at the 3rd `ring_clk` edge after
+`ring_rst_n` go untaken, so that branch of its check is unexercised; and the ECO traces clock and test tree pins to
+their source only at the top.
+
 | Target | Limit | Measured on the ECO layouts | Where |
 |---|---|---|---|
 | `settings_valid` after a reset | at most 16 ring cycles (derived: 14) | longest 8.3 ring cycles in the partition bench | doc/interface.rst, Reload time; partition bench |
 | handshake proof | holds on the patch, fails on release 1.1 | every property proved (abc pdr, 8 s); release 1.1 fails at step 39 | `make proof-settings` |
 | line and branch coverage of the bench | 90% each | partition 99.6% / 99.0%; top 99.6% / 99.4% | `signoff run`, coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 19 of 20; top 28 of 30 and 15 of 20 | `signoff run`, mutants |
-| setup and hold slack | not negative | partition +0.056 / +0.107 ns; top +0.203 / +0.065 ns | `signoff run --record`, slack |
+| setup and hold slack | not negative | partition +0.056 / +0.107 ns; top +0.203 / +0.065 ns | `signoff run --record` and `--release`, slack |
 | flat setup and hold across both levels | not negative | +0.388 / +0.164 ns (slow), +2.600 / +0.067 ns (fast), both modes, 84 of 84 | `make eco-own-checks` |
 | cells added, removed, moved (goals) | 10, 0, 0 (partition); 11, 0, 0 (top) | 10, 0, 0; 11, 0, 0 | `signoff run`, frozen and goals |
 | nets rerouted (goal) | 28 (partition), 30 (top) | 28; 30 | `signoff run`, frozen and goals |
-| DRC, LVS, IR of the partition | clean, 1.5% | DRC 3 of 3 with the extra rules, LVS, IR passes | `signoff run --record` |
+| DRC, LVS, IR | clean, 1.5% | partition DRC 3 of 3 with the extra rules, LVS, IR 0.098%; top DRC, LVS, IR 0.102% | `signoff run --record` |
+| power on the workload | none | 57.9 mW (partition), 240.5 mW (top) | `signoff run`, power |
 | scan chains flush | every chain, both levels | partition chains 4 and 7 at 836 and 254 flops, top 3,470 and 1,255; 0 mismatches | `make eco-scan-sim` |
 | hold and delay cells | under 10% of cell area | 1.89% (partition), 1.47% (top) | `make eco-own-checks` |
 
@@ -118,17 +135,26 @@ which add sign-off records and documents only. Its figures come from runs/r13_re
   24 ring cycles or more after the release. Only the last can be seen at the block's ports; software that
   writes settings while holding the core in reset must allow for it.
 
+Release 1.1 is signed off: `signoff run --release` gives SIGNOFF PASS at both levels (runs/r13_release_1_1.rst).
+`demod_part` passed 30 checks with its own bench (mutants 26 of 30 and 19 of 20, coverage 99.6% / 99.0%, gatesim on
+the synthesised and final netlists, DRC 3 of 3 and LVS, setup +0.057 ns and hold +0.107 ns), and `neiva_demod` 31,
+levels among them, with the top's antenna check covering the wires into the partitions. One `make signoff` from a
+fresh clone of c3ca692 (the target is now `make signoff-release-1.1`) with an empty build folder gave SIGNOFF PASS
+at both levels in one invocation, with every own check passing, and wrote the same figures as the committed
+records.
+
 Release 1.0 (commit 14df40b, runs/r12_release.rst) had the same layouts and was not signed off, on the partition's
 mutant score alone.
 
 ## What the checks leave out
 
-`signoff run` prints a note wherever a check leaves something out or estimates it. The notes of the release 1.1
-runs (runs/r13_release_1_1.rst), for both levels unless a level is named, and what covers each instead:
+`signoff run` prints a note wherever a check leaves something out or estimates it. The notes of the release 1.2
+runs (runs/r14_settings_eco.rst), which are those of release 1.1 with the figures of the patched netlists, for both
+levels unless a level is named, and what covers each instead:
 
 | Check | What it leaves out | Covered instead by |
 |---|---|---|
-| rtl (`demod_part`) | not a full proof: 170 of 20,582 compare points, the ACS path metrics (`u_acs.metric`), rest on 20,000 random cycles | the bench on the synthesised and final netlists (gatesim) |
+| rtl (`demod_part`) | not a full proof: 178 of 20,594 compare points (170 of 20,582 in release 1.1), the ACS path metrics (`u_acs.metric`), rest on 20,000 random cycles | the bench on the synthesised and final netlists (gatesim) |
 | equiv, rtl | compared with `scan_en` = 0 and `test_mode` = 0 only; `scan_out` not compared | `make scan-sim` on both final netlists |
 | DRC, LVS | the SRAMs are black boxes (the kit's layouts); at the top each `demod_part` is a black box | the kit's SRAM views; the partition's own sign-off run |
 | DRC | density is not checked, and no metal fill is inserted at either level | the chip's fill and DRC run (doc/integration.rst) |
@@ -173,8 +199,9 @@ signs the design off), Yosys with read_slang, OpenROAD and OpenSTA (`sta`), KLay
 | `make doc/htree_buffers.rst`, `make block-image` | the H-tree buffer table and the block picture |
 | `make vectors` | regenerates `tests/cases/` and `rtl/demod_consts_pkg.sv` from the reference model |
 
-Build products go to `build/`, which may be a link to a cache folder. In the release 1.1 clean run, from an empty
-build folder and beside other sign-off runs, `make signoff` took 91 minutes for the partition to its GDS and views,
-27 more for the top, 78 minutes for the partition's sign-off (which ran while the top was built and checked, and
-with the kit's extra DRC rules, which a release run leaves out) and 50 minutes for the top's. A release run of the
-partition took 33 minutes and of the top 64, both under load.
+Build products go to `build/`, which may be a link to a cache folder. In the release 1.2 clean run, from an empty
+build folder and beside four sign-off runs at `-j 4`, `make signoff` took 237 minutes: 98 for the release partition
+to its final database, 11 for its ECO, the release top and its ECO by 2 hours 9 minutes in, then 81 minutes for the
+partition's sign-off (with the kit's extra DRC rules, which a release run leaves out; it ran while the top was
+patched and checked) and 43 for the top's. At `-j 4` beside that run, the record runs took 79 minutes (partition)
+and 70 (top), the release runs 42 and 48.
