@@ -184,10 +184,11 @@ $(BUILD_DIR)/$(1)/9_eco.odb: $(BUILD_DIR)/$(1)/9_eco.stamp
 
 # Sizing rounds on the routed database until the extracted slack holds.
 $(BUILD_DIR)/$(1)/10_size.stamp: $(BUILD_DIR)/$(1)/9_eco.odb flow/lib/size.tcl $(call variant_hooks,$(1),size.tcl) flow/lib/eco_procs.tcl flow/$(1)/eco.tcl $(call variant_files,$(1),eco.tcl) \
-  flow/$(1)/route.tcl $(call variant_files,$(1),route.tcl) $(FLOW_LIB) flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc FORCE
+  flow/$(1)/route.tcl $(call variant_files,$(1),route.tcl) $(FLOW_LIB) flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc \
+  $(SIZE_FILES) FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/10_size.odb: $(BUILD_DIR)/$(1)/10_size.stamp
-	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD_ROUTE) flow/lib/size.tcl > $(BUILD_DIR)/$(1)/10_size.log 2>&1
+	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $$(SIZE_COMMAND) > $(BUILD_DIR)/$(1)/10_size.log 2>&1
 	grep -E '^size:' $(BUILD_DIR)/$(1)/10_size.log
 
 # Final database, netlist, DEF, SDC and extracted parasitics.
@@ -245,6 +246,10 @@ endef
 
 # The detailed router runs on eight threads, the rest on four.
 OPENROAD_ROUTE ?= openroad -exit -no_init -threads 8
+# The sizing stage's command and the files that it reads besides the release's; a derivative may run its rounds in
+# sessions of their own (flow/compact.mk).
+SIZE_COMMAND ?= $(OPENROAD_ROUTE) flow/lib/size.tcl
+SIZE_FILES ?=
 PART_DIR := $(BUILD_DIR)/demod_part
 
 $(eval $(call back_end,demod_part,,))

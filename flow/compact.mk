@@ -7,7 +7,8 @@
 COMPACT_DIR := $(BUILD_DIR)/compact
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) FLOW_VARIANT=compact \
   DESIGN_demod_part=designs/demod_part_compact.json DESIGN_neiva_demod=designs/neiva_demod_compact.json \
-  OPENROAD="flow/compact/openroad.sh 4" OPENROAD_ROUTE="flow/compact/openroad.sh 8" STA="flow/compact/sta.sh 4"
+  OPENROAD="flow/compact/openroad.sh 4" OPENROAD_ROUTE="flow/compact/openroad.sh 8" STA="flow/compact/sta.sh 4" \
+  SIZE_COMMAND="flow/compact/size_rounds.sh 8" SIZE_FILES="flow/compact/size_rounds.sh flow/compact/size.tcl"
 COMPACT_PART_DIR := $(COMPACT_DIR)/demod_part
 COMPACT_TOP_DIR := $(COMPACT_DIR)/neiva_demod
 
