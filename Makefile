@@ -12,6 +12,11 @@ VIEW_STAGE ?= $(if $(filter ci ci-%,$(MAKECMDGOALS)),5_place,final)
 PLACE_EFFORT ?= $(if $(filter ci ci-%,$(MAKECMDGOALS)),ci,full)
 export PLACE_EFFORT
 
+# The sizing stage's command and the files that it reads besides the release's; a derivative may run its rounds in
+# sessions of their own (flow/compact.mk).
+SIZE_COMMAND ?= $(OPENROAD_ROUTE) flow/lib/size.tcl
+SIZE_FILES ?=
+
 DESIGN_demod_part ?= designs/demod_part.json
 DESIGN_neiva_demod ?= design.json
 
@@ -246,10 +251,6 @@ endef
 
 # The detailed router runs on eight threads, the rest on four.
 OPENROAD_ROUTE ?= openroad -exit -no_init -threads 8
-# The sizing stage's command and the files that it reads besides the release's; a derivative may run its rounds in
-# sessions of their own (flow/compact.mk).
-SIZE_COMMAND ?= $(OPENROAD_ROUTE) flow/lib/size.tcl
-SIZE_FILES ?=
 PART_DIR := $(BUILD_DIR)/demod_part
 
 $(eval $(call back_end,demod_part,,))
