@@ -274,28 +274,64 @@ given here with what stopped it, where something did.
   (``peak_h_sg13g2_dfrbpq_1_Q_6`` into the multiplier bank's ``u_cmul.qq_q`` registers) run through a drive-1
   fanout buffer (``fanout22385``) that drives 294 fF with a 1.85 ns slew. Release 1.2 came out of the same stage at
   -0.130 ns.
-- Sizing stage (release script): its first round took setup from -1.329 to -0.037 ns (hold +0.089 ns). Its second
+- Sizing stage, release script: its first round took setup from -1.329 to -0.037 ns (hold +0.089 ns). Its second
   round, the first repair in a session that has run the detailed router, stopped with EST-0104 (inconsistent
   parasitics state). Release 1.2 met timing after one round and never ran a second. It stopped the same way with
-  the launch-flop swap in place (five flops swapped in the first round, the same -0.037 ns after it) and without
-  it, so the swap was taken out.
-- A global-route estimate and the round's extraction read back before the second round's repair
-  (flow/compact/demod_part/hooks/size.tcl) did not help: the round stopped again with EST-0104. The stage has no
-  result yet, so the final database, the partition's views, the top and every sign-off run of the derivative are
-  still to come.
+  a launch-flop swap in place (five flops swapped in the first round, the same -0.037 ns after it) and with a
+  global-route estimate and the round's extraction read back before the repair. The release sizing script, run by
+  hand in a fresh OpenROAD session from the first round's database, repaired without error.
+- Sizing stage, one round a session. The derivative's sizing stage (flow/compact/size.tcl, run by
+  flow/compact/size_rounds.sh through ``SIZE_COMMAND``; release 1.2's recipe and stamp inputs are unchanged) runs
+  each round of the release script in an OpenROAD session of its own. From 9_eco it took 70 minutes on 8 threads:
 
-- The release sizing script, run by hand in a fresh OpenROAD session from the first round's database
-  (10_size_1.odb), repaired without error (4 instances sized up) and after its reroute read -0.005 ns of setup and
-  +0.088 ns of hold. Its next round, again after the router in the same session, stopped with EST-0104. So one
-  sizing round a session works here, and the derivative's sizing stage is to run its rounds that way. That run is a
-  trial outside the stage rules; its database is not used.
+  .. list-table::
+     :header-rows: 1
+
+     * - Session
+       - Database extracted
+       - Setup (ns)
+       - Hold (ns)
+       - Repair
+     * - 1
+       - 9_eco
+       - -1.329
+       - +0.093
+       - 13 cells sized up
+     * - 2
+       - 10_size_1
+       - -0.037
+       - +0.089
+       - 4 cells sized up
+     * - 3
+       - 10_size_2
+       - -0.005
+       - +0.088
+       - 4 cells sized up (predicted +0.030 ns)
+     * - 4
+       - 10_size_3
+       - -0.011
+       - +0.083
+       - none; the stage ends with 10_size_3
+
+  Slack here is the stage's own extraction, slow corner with the capacitance scaled by 1.12 as sign-off scales it.
+  The worst paths run from the ``part_id`` inputs (input budget 5.50 ns after the clock) through the sample-out
+  tag comparison into ``u_buffer.beat_count_q``; their gates (``sg13g2_nand3_1``, ``sg13g2_xnor2_1``) have no
+  larger size, and each round's full reroute moved the result by up to 0.04 ns from the repair's prediction.
+- Sign-off's slack check on the final database from 10_size_3 (``signoff run signoff/demod_part_compact.toml
+  --only slack``): 39 of 39 items passed, setup +0.135 ns and hold +0.083 ns. The own extraction reads setup
+  0.146 ns lower than sign-off on this layout.
+- A timing ECO after sizing was tried and is not in the flow. An incremental round (global route
+  ``-start_incremental``, repair with buffering) stopped with RSZ-0074 (no tree from the global routes for the
+  first net it changed); a resize-only repair found no move on those paths; the detailed router could not read
+  the routed database back (DRT-1010, non-orthogonal wires on 23 nets at the SRAM pins), so only changed nets
+  cannot be routed on it; and a repair with buffering after a full global route stopped with RSZ-0074 again. Since
+  sign-off's slack passes, the partition goes on from the sizing stage's result.
 
 What is open
 ------------
 
-- The partition's sizing stage (above). Its first round leaves -0.037 ns of extracted setup (slow corner, with the
-  capacitance scaled as sign-off scales it) and +0.089 ns of hold, a second round in a fresh session -0.005 ns.
-  The stage is to run one round a session, and a scripted ECO on the routed database takes what is left.
+- The partition's own extraction reads -0.011 ns of setup where sign-off reads +0.135 ns (above); the sizing stage
+  judges by its own extraction and ends after three rounds with that figure.
 - The top, the compact partition's sign-off runs (``--record``, ``--release``), the own checks on the compact
   layouts, the integration tables of the compact layouts and one ``make signoff-compact`` from a fresh clone: none
   has run.
