@@ -195,6 +195,9 @@ $(BUILD_DIR)/$(1)/10_size.stamp: $(BUILD_DIR)/$(1)/9_eco.odb flow/lib/size.tcl $
 $(BUILD_DIR)/$(1)/10_size.odb: $(BUILD_DIR)/$(1)/10_size.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $$(SIZE_COMMAND) > $(BUILD_DIR)/$(1)/10_size.log 2>&1
 	grep -E '^size:' $(BUILD_DIR)/$(1)/10_size.log
+	@# A stage result copied from an earlier database keeps that file's date (Tcl's file copy), which is older than
+	@# the stamp, so the stage would run again at every make.
+	touch $$@
 
 # Final database, netlist, DEF, SDC and extracted parasitics.
 $(BUILD_DIR)/$(1)/final.stamp: $(BUILD_DIR)/$(1)/10_size.odb flow/lib/final.tcl $(call variant_hooks,$(1),final.tcl) $(FLOW_LIB) constraints/$(1)/func.sdc FORCE

@@ -288,5 +288,6 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
      - medium
      - The spine is fixed at 290 um in both levels' settings before the partition's outline is solved.
      - the floorplan check's aspect figure on the compact top
-     - open: the compact top is not built yet (runs/r15_compact.rst); the spine is 290 um in both levels' compact
-       settings
+     - met at the floorplan and placement of the compact top (``check-floorplan`` in the compact make): die
+       3,527.04 x 2,823.66 um, aspect 1.249:1, channels 29.76 um west and centre, spine 290 um in both levels'
+       compact settings (runs/r15_compact.rst)
