@@ -224,3 +224,22 @@ The Makefile builds these views from the routed database:
 ``make handoff`` collects them in ``build/handoff/demod_part/`` and ``build/handoff/neiva_demod/``; the hand-off
 notes (doc/handoff.rst) list each file and its make target. The partition abstract, the H-tree (doc/htree.rst), the
 partition budgets (doc/budgets.rst) and a flat timing excerpt with the tap spread (runs/) are delivered with them.
+
+Compact derivative (release 1.3)
+--------------------------------
+
+The compact derivative has the same ports, budgets, resets and hand-off views as release 1.2, on a die of
+3,527.04 x 2,823.66 um (``make handoff-compact`` collects its views in ``build/compact/handoff/LEVEL/``). Its clock
+figures, stream-port slacks and neighbour tolerances differ, and come from flat timing of the compact layouts
+(``make compact-integration-timing``):
+
+.. include:: integration_timing_compact.inc
+   :end-before: .. end of the clock figures
+
+.. include:: integration_timing_compact.inc
+   :start-after: .. end of the clock figures
+   :end-before: .. start of the tap arrivals
+
+The partition's port budgets are release 1.2's (doc/budgets.rst). In the same flat timing of the compact layouts
+every partition port path has positive slack in both modes at the three corners: setup 4.177 ns at least (slow
+corner, scan ports) and hold 0.192 ns at least (fast corner, ``smp_in``), so the budgets were not derived again.

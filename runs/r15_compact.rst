@@ -327,6 +327,55 @@ given here with what stopped it, where something did.
   cannot be routed on it; and a repair with buffering after a full global route stopped with RSZ-0074 again. Since
   sign-off's slack passes, the partition goes on from the sizing stage's result.
 
+Top flow
+--------
+
+The top was built with ``make compact-neiva_demod`` on the compact partition's views from the sizing stage's
+result, with the release's top settings and the spine at 290 um (flow/compact/neiva_demod/setup.tcl). From
+synthesis to GDS it took about 55 minutes.
+
+- Synthesis: 3,387 cells (release 1.2: 3,389 at sign-off, whose synthesis drops the kept names).
+- Floorplan: die 3,527.04 x 2,823.66 um (9,959,162 um2), core 3,523.2 x 2,816.1 um. The floorplan check passes at
+  the floorplan and at placement: die aspect 1.249:1, channels 29.76 um west and centre, the four partition
+  orientations and the pin sides, 1,107 of 1,107 scan flops on the eight chains (D-4).
+- Tree: the H-tree trunk of 14 buffers; nine tap delay buffers bring the top's registers to 3.637 ns against the
+  partitions' registers at 3.682 ns from the compact partition's latency view; 100 hold buffers (1.32% of the
+  standard-cell area).
+- Global route: 413 antenna diodes at the partitions' pins, no overflow, no setup violation after its repair.
+- Detailed route: 2,880 violations after the first iteration, 0 after the fifth; antenna rounds 4, 1, 0 nets.
+- Timing ECO (release script): routed setup +0.121 ns and hold +0.066 ns before it; 113 cells added (22 input and 84 output
+  port buffers, 1 slew buffer, 8 hold buffers within the hold margin, 2 buffers removed, 2 cells sized up), 55
+  jumpers and 2 diodes in its global route; after its reroute setup +0.022 ns and hold
+  +0.088 ns.
+- Sizing stage: the first session's extraction reads setup +0.078 ns and hold +0.088 ns, so the stage ends with
+  9_eco and no repair.
+
+Pictures: runs/img/compact_neiva_demod_final.png (routed top) and runs/img/compact_block.png (the block from its
+GDS, partitions included).
+
+.. image:: img/compact_block.png
+   :width: 600
+
+Own checks on the compact layouts
+---------------------------------
+
+``make compact-own-checks`` (the release's own checks in the compact make, on build/compact) passed every check:
+
+- Flat timing of both levels (the top's netlist with four copies of the partition's, each with its own extraction):
+  84 of 84 judgements in both modes at the three corners. Slow corner, mode func: setup +0.221 ns, hold +0.242 ns,
+  tap spread 70 ps, insertion delay 4.091 ns, skew 0.224 ns in the top and 0.374 ns in each partition, 0.484 ns
+  across the block. Fast corner: hold +0.071 ns (func) and +0.045 ns (shift), tap spread 39 ps. Typical: tap
+  spread 50 ps. Every partition port path has positive slack: setup 4.177 ns at least, hold 0.192 ns at least.
+- Scan shift through every chain of both netlists (6,944 shift cycles, 0 mismatches), in the planned order.
+- Four-state run: 1,313 samples after reset, no unknown control output.
+- TM2.bR on the top's GDS: 3,925 TopMetal2 shapes, none wider than 5 um.
+- Floorplan and scan targets at the floorplan and placement of both levels.
+- Kept registers: 10 lane reference-select flops in the partition's netlist.
+- Hold cells: 1.82% of the partition's standard-cell area and 1.38% of the top's (limit 10%).
+
+``make compact-integration-timing`` wrote doc/integration_timing_compact.inc from that run, which the integration
+notes include in their section for the derivative.
+
 What is open
 ------------
 
