@@ -13,6 +13,20 @@ demod_part,setup_slack_ns,0.056669
 demod_part,synth_cells,46448
 demod_part,timed_endpoints,27009
 demod_part,wire_length_um,2.90495e+06
+demod_part_compact,bench_window_cycles,3714
+demod_part_compact,cell_area_um2,967391
+demod_part_compact,core_area_um2,2.17752e+06
+demod_part_compact,die_area_um2,2.19546e+06
+demod_part_compact,excepted_endpoints,2520
+demod_part_compact,exceptions,22
+demod_part_compact,hold_slack_ns,0.083162
+demod_part_compact,max_delays_ns,48.695
+demod_part_compact,period_ns,8.695
+demod_part_compact,power_mw,55.1247
+demod_part_compact,setup_slack_ns,0.134836
+demod_part_compact,synth_cells,46471
+demod_part_compact,timed_endpoints,27026
+demod_part_compact,wire_length_um,2.53072e+06
 demod_part_eco,bench_window_cycles,3714
 demod_part_eco,cell_area_um2,980846
 demod_part_eco,core_area_um2,2.59604e+06
