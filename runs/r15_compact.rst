@@ -376,6 +376,30 @@ Own checks on the compact layouts
 ``make compact-integration-timing`` wrote doc/integration_timing_compact.inc from that run, which the integration
 notes include in their section for the derivative.
 
+Sign-off of the compact partition
+---------------------------------
+
+``signoff run signoff/demod_part_compact.toml --record`` on the partition's final database and GDS (from the sizing
+stage's 10_size_3) gave SIGNOFF PASS in 70 minutes on 6 jobs: 29 checks passed; not applicable: frozen and rebuilt
+(none configured), levels (no hardened block inside), faults (none listed), record (14 figures written to
+runs/signoff.csv). Among them: slack 39 of 39 (setup +0.135 ns, hold +0.083 ns), clocks 16 of 16, electrical,
+DRC 3 of 3 with the kit's extra rules (862 KLayout rules, 4,208 s; the SRAMs are the kit's black boxes and density
+was not checked), LVS, routing, antenna, IR 0.093% (VDD) and 0.098% (VSS), power 55.1 mW on the workload, goals
+(die area 2,195,460 um2, at most 2,215,000), bench 14 of 14, gatesim 20 of 20, coverage 99.6% of lines and 99.0%
+of branches, mutants 26 of 30 and 19 of 20 in control, ``rtl`` 7 of 7 (6,620 of 6,798 registers' next states
+proved, the rest on random runs), equiv and crossings 9 of 9 with the held words named by register.
+
+``signoff run signoff/demod_part_compact.toml --release`` on the same files then gave SIGNOFF PASS (30 passed,
+record 16 of 16: every figure equal to the record run's; not applicable: frozen, rebuilt, levels, faults), in
+33 minutes beside the top's runs.
+
+The sign-off figures of both partitions, from their record runs' reports (release 1.2:
+build/signoff/demod_part_eco of the ``make signoff`` run in runs/r14_settings_eco.rst, whose figures equal its rows
+in runs/signoff.csv), are in runs/r15_compare_demod_part.inc, written by scripts/signoff_compare.py. TNS is 0 in
+every mode and corner of both, since no slack is negative.
+
+.. include:: r15_compare_demod_part.inc
+
 What is open
 ------------
 
