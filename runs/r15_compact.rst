@@ -391,7 +391,7 @@ proved, the rest on random runs), equiv and crossings 9 of 9 with the held words
 
 ``signoff run signoff/demod_part_compact.toml --release`` on the same files then gave SIGNOFF PASS (30 passed,
 record 16 of 16: every figure equal to the record run's; not applicable: frozen, rebuilt, levels, faults), in
-33 minutes beside the top's runs.
+32 minutes beside the top's runs.
 
 The sign-off figures of both partitions, from their record runs' reports (release 1.2:
 build/signoff/demod_part_eco of the ``make signoff`` run in runs/r14_settings_eco.rst, whose figures equal its rows
