@@ -241,5 +241,5 @@ figures, stream-port slacks and neighbour tolerances differ, and come from flat 
    :end-before: .. start of the tap arrivals
 
 The partition's port budgets are release 1.2's (doc/budgets.rst). In the same flat timing of the compact layouts
-every partition port path has positive slack in both modes at the three corners: setup 4.177 ns at least (slow
-corner, scan ports) and hold 0.192 ns at least (fast corner, ``smp_in``), so the budgets were not derived again.
+every partition port path has positive slack in both modes at the three corners: setup 4.184 ns at least (slow
+corner, scan ports) and hold 0.180 ns at least (fast corner, ``smp_in``), so the budgets were not derived again.

@@ -331,24 +331,26 @@ Top flow
 --------
 
 The top was built with ``make compact-neiva_demod`` on the compact partition's views from the sizing stage's
-result, with the release's top settings and the spine at 290 um (flow/compact/neiva_demod/setup.tcl). From
-synthesis to GDS it took about 55 minutes.
+result, with the release's top settings and the spine at 290 um (flow/compact/neiva_demod/setup.tcl). The first
+build, from synthesis to GDS, took about 55 minutes; two sign-off failures (below) each sent it back, to the tree
+stage and to the sizing stage. The figures are those of the final build unless a build is named.
 
 - Synthesis: 3,387 cells (release 1.2: 3,389 at sign-off, whose synthesis drops the kept names).
 - Floorplan: die 3,527.04 x 2,823.66 um (9,959,162 um2), core 3,523.2 x 2,816.1 um. The floorplan check passes at
   the floorplan and at placement: die aspect 1.249:1, channels 29.76 um west and centre, the four partition
   orientations and the pin sides, 1,107 of 1,107 scan flops on the eight chains (D-4).
 - Tree: the H-tree trunk of 14 buffers; nine tap delay buffers bring the top's registers to 3.637 ns against the
-  partitions' registers at 3.682 ns from the compact partition's latency view; 100 hold buffers (1.32% of the
-  standard-cell area).
+  partitions' registers at 3.682 ns from the compact partition's latency view; two registers on branch nets given
+  leaf buffers (below); 97 hold buffers (1.28% of the standard-cell area; first build 100).
 - Global route: 413 antenna diodes at the partitions' pins, no overflow, no setup violation after its repair.
-- Detailed route: 2,880 violations after the first iteration, 0 after the fifth; antenna rounds 4, 1, 0 nets.
-- Timing ECO (release script): routed setup +0.121 ns and hold +0.066 ns before it; 113 cells added (22 input and 84 output
-  port buffers, 1 slew buffer, 8 hold buffers within the hold margin, 2 buffers removed, 2 cells sized up), 55
-  jumpers and 2 diodes in its global route; after its reroute setup +0.022 ns and hold
-  +0.088 ns.
-- Sizing stage: the first session's extraction reads setup +0.078 ns and hold +0.088 ns, so the stage ends with
-  9_eco and no repair.
+- Detailed route (first build): 2,880 violations after the first iteration, 0 after the fifth; antenna rounds 4,
+  1, 0 nets.
+- Timing ECO (release script): first build, routed setup +0.121 ns and hold +0.066 ns before it, 113 cells added
+  (22 input and 84 output port buffers, 1 slew buffer, 8 hold buffers within the hold margin, 2 buffers removed, 2
+  cells sized up), after its reroute +0.022 / +0.088 ns; final build +0.032 / +0.081 ns after its reroute.
+- Sizing stage (final build): the first session found one slew violation in its extraction, repaired it and routed
+  again; the second read setup +0.120 ns and hold +0.078 ns with no slew or capacitance violation, and the stage
+  ended with that layout.
 
 Pictures: runs/img/compact_neiva_demod_final.png (routed top) and runs/img/compact_block.png (the block from its
 GDS, partitions included).
@@ -356,22 +358,44 @@ GDS, partitions included).
 .. image:: img/compact_block.png
    :width: 600
 
+First top sign-off attempts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The first ``--record`` run on the top above failed ``clocks``: 171 ps of clock slew at
+  ``cand_wdata_sg13g2_dfrbpq_1_Q_6/CLK`` (typical corner, at most 150 ps). The tree builder had hung that register
+  straight on a branch net (``clknet_4_5_0_clktap_top_net_regs``, a buf_8 with 218 fF of wire over 1.3 mm that
+  feeds six leaf buffers), and one ring_clk register likewise; the release's leaf balance moves only register
+  groups that arrive early. The run was stopped. The derivative's top tree stage now gives every register on a
+  net that feeds two clock buffers or more a leaf buffer of its own (flow/compact/neiva_demod/hooks/cts.tcl): two
+  nets, 0 left. The top was built again from the tree stage: 97 hold buffers (1.28%), timing ECO to setup
+  +0.032 ns and hold +0.081 ns, sizing met in its first session.
+- The ``--record`` run on that layout failed ``electrical``: ``u_softq.u_mem/A_DIN[18]`` at 1.098 ns of slew (slow
+  corner, at most 0.5952 ns from the SRAM's Liberty), driven by a drive-1 wire buffer (``wire3251``) over 690 um.
+  The sizing stage judges setup and hold only, so a violation left after the timing ECO's reroute passed it. The
+  run was stopped. In the derivative's top sizing stage (flow/compact/neiva_demod/hooks/size.tcl) a round whose
+  extraction shows slew or capacitance violations repairs them with the timing ECO's margins (20%), routes again
+  and leaves the judgement to the next session.
+
 Own checks on the compact layouts
 ---------------------------------
 
-``make compact-own-checks`` (the release's own checks in the compact make, on build/compact) passed every check:
+``make compact-own-checks`` (the release's own checks in the compact make, on build/compact) passed every check on
+the final layouts of both levels (it had passed on the first top build too):
 
 - Flat timing of both levels (the top's netlist with four copies of the partition's, each with its own extraction):
-  84 of 84 judgements in both modes at the three corners. Slow corner, mode func: setup +0.221 ns, hold +0.242 ns,
-  tap spread 70 ps, insertion delay 4.091 ns, skew 0.224 ns in the top and 0.374 ns in each partition, 0.484 ns
-  across the block. Fast corner: hold +0.071 ns (func) and +0.045 ns (shift), tap spread 39 ps. Typical: tap
-  spread 50 ps. Every partition port path has positive slack: setup 4.177 ns at least, hold 0.192 ns at least.
+  84 of 84 judgements in both modes at the three corners. Slow corner, mode func: setup +0.315 ns, hold +0.313 ns,
+  tap spread 70 ps, insertion delay 4.109 ns, skew 0.212 ns in the top and 0.374 ns in each partition, 0.470 ns
+  across the block, mean latency difference of the levels 0.116 ns, latency window 0.400 ns. Fast corner: hold
+  +0.071 ns (func) and +0.040 ns (shift), tap spread 39 ps, insertion 1.962 ns. Typical: tap spread 51 ps,
+  insertion 2.734 ns. Every partition port path has positive slack: setup 4.184 ns at least (slow, scan ports),
+  hold 0.180 ns at least (fast, ``smp_in``); the chain hops between partitions hold in mode shift at the fast
+  corner.
 - Scan shift through every chain of both netlists (6,944 shift cycles, 0 mismatches), in the planned order.
 - Four-state run: 1,313 samples after reset, no unknown control output.
-- TM2.bR on the top's GDS: 3,925 TopMetal2 shapes, none wider than 5 um.
+- TM2.bR on the top's GDS: 3,926 TopMetal2 shapes, none wider than 5 um.
 - Floorplan and scan targets at the floorplan and placement of both levels.
 - Kept registers: 10 lane reference-select flops in the partition's netlist.
-- Hold cells: 1.82% of the partition's standard-cell area and 1.38% of the top's (limit 10%).
+- Hold cells: 1.82% of the partition's standard-cell area and 1.32% of the top's (limit 10%).
 
 ``make compact-integration-timing`` wrote doc/integration_timing_compact.inc from that run, which the integration
 notes include in their section for the derivative.

@@ -240,3 +240,33 @@ corners. Overflow and DRC are not measured before routing.
      - 0 (router)
      - stopped: the second sizing round ends with EST-0104 in the release sizing script, with and without the
        derivative's workarounds
+   * - r15_compact (sizing, one round a session)
+     - demod_part
+     - the sizing stage in sessions of their own (flow/compact/size.tcl): three rounds from the timing ECO, final
+       database, views
+     - -0.011 (own extraction); +0.135 (sign-off ``--only slack``)
+     - 0 (sign-off)
+     - +0.083
+     - 0
+     - 0 (router)
+     - stage ended after three rounds; a timing ECO after it was tried (RSZ-0074, DRT-1010) and left out since
+       sign-off's slack passes
+   * - r15_compact (partition sign-off)
+     - demod_part
+     - ``signoff run signoff/demod_part_compact.toml --record``, then ``--release``
+     - +0.135 (sign-off)
+     - 0
+     - +0.083
+     - 0
+     - 0 (sign-off decks, with the kit's extra rules in the record run)
+     - SIGNOFF PASS both: 29 passed (record), 30 passed (release, record 16 of 16); die 2,195,460 um2
+   * - r15_compact (top, first builds)
+     - neiva_demod
+     - the top on the compact partition's views; two ``--record`` runs stopped at their first failure
+     - +0.022 and +0.032 (own extraction after the timing ECO)
+     - 0
+     - +0.088 and +0.081
+     - 0
+     - 0 (router)
+     - clocks failed (a register on a branch net, 171 ps of clock slew), then electrical (an SRAM data input at
+       1.098 ns of slew); both fixed in the derivative's tree and sizing stages of the top
