@@ -273,7 +273,8 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
        from its per-layer reading, with 58% named as the fallback.
      - ``make compact-groute-trial``, its congestion map and the release placement's trial for comparison
      - go at 62%: no overflow; at 0.70 / 0.60 / 0.15 / 0.15 Metal2 and Metal3 carry 35.5 and 55.2 k/mm2 of demand
-       against release 1.2's 41.0 and 66.3 (runs/r15_compact.rst)
+       against release 1.2's 41.0 and 66.3; the full partition then routed clean in nine iterations and passed
+       sign-off's routing and DRC (runs/r15_compact.rst)
    * - D-3
      - Derivative settings written into the release's per-block or flow/lib files change the release stages'
        stamps, so release 1.2 would rebuild with other settings and its ECO start would move.
@@ -282,7 +283,9 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
        Makefile adds them to a stage's inputs only then. The floorplan check reads each variant's target.
      - ``scripts/release_stage_inputs.sh``, ``check-floorplan`` on both variants
      - 31 of 31 release stamps unchanged after the derivative's commits; the comparison fails with a release
-       setting changed; the floorplan check fails the compact floorplan against the release target
+       setting changed; the floorplan check fails the compact floorplan against the release target. The Makefile's
+       sizing recipe now reads its command from ``SIZE_COMMAND`` (default: the release command) and touches its
+       result; no release stage input changed, and no clean ``make signoff`` of release 1.2 has run since
    * - D-4
      - A spine lowered at the top after the partition is solved breaks the 1.25:1 die (1.29:1 at 200 um).
      - medium

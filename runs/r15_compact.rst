@@ -427,15 +427,22 @@ every mode and corner of both, since no slack is negative.
 What is open
 ------------
 
+- One ``make signoff-compact`` from a fresh clone with an empty build folder has not run. The layouts above were
+  built stage by stage with the committed scripts, and two of the top's stages were changed and run again after
+  a sign-off failure each; a fresh run rebuilds both levels from synthesis (about four hours for the partition on
+  this machine, as its stages' times above add up) and is the next step.
 - The partition's own extraction reads -0.011 ns of setup where sign-off reads +0.135 ns (above); the sizing stage
   judges by its own extraction and ends after three rounds with that figure.
-- The top, the compact partition's sign-off runs (``--record``, ``--release``), the own checks on the compact
-  layouts, the integration tables of the compact layouts and one ``make signoff-compact`` from a fresh clone: none
-  has run.
-- The gated branch balance and the layer adjustments are judged so far at the tree stage and at global route only;
-  their effect on sign-off slack is not measured.
+- The Makefile's sizing recipe changed (its command from ``SIZE_COMMAND``, default the release's, and a touch of
+  its result). No release stage input changed (``scripts/release_stage_inputs.sh``, 31 of 31); a clean
+  ``make signoff`` of release 1.2 has not run since.
 - The comment of flow/compact/demod_part/hooks/groute.tcl names the antenna diodes as the cause of the padding
-  failure; the listing showed a fixed register resized by the setup repair (above). The comment is left as it is
-  until the stage runs again, because an edit of the file reruns the stage.
-- The partition's port budgets are release 1.2's. The compact geometry only shortens the wires that they allow for;
-  flat timing of the compact layouts has not run to confirm them.
+  failure; the listing showed a fixed register resized by the setup repair (above). It is left as it is, since an
+  edit of the file reruns the partition from that stage and the sign-off runs above read the layout built with it.
+- The release sizing script stops with EST-0104 on the compact partition when a repair follows the detailed router
+  in the same session; the derivative runs a round a session instead, and the OpenROAD fault itself is not
+  reported here.
+- The gated branch balance and the launch-flop upsizing: sign-off's worst setup path of the compact partition
+  (slow corner, +0.135 ns) runs from ``part_id[0]`` into ``u_buffer.beat_count_q``, not from a register-tree flop
+  into a lane's operand registers as in release 1.2 (+0.056 ns), so the launch-flop upsizing was not put in. How
+  much of that the balance gave was not measured on its own.
