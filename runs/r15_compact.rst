@@ -424,6 +424,64 @@ every mode and corner of both, since no slack is negative.
 
 .. include:: r15_compare_demod_part.inc
 
+Sign-off of the compact top
+---------------------------
+
+``signoff run signoff/neiva_demod_compact.toml --record`` on the final top (after the two fixes above) gave SIGNOFF
+PASS in 52 minutes on 10 jobs: 30 checks passed; not applicable: frozen and rebuilt (none configured), faults
+(none listed), record (17 figures written to runs/signoff.csv). Among them: levels ("build/signoff/
+demod_part_compact/report.json says PASS"), slack 39 of 39 (setup +0.120 ns, hold +0.078 ns), clocks 16 of 16,
+electrical 19 of 19, DRC 3 of 3 with the kit's extra rules (2,953 s; the partitions and SRAMs are black boxes),
+LVS, routing, antenna, IR 0.112% (VDD) and 0.104% (VSS), power 229.3 mW on the workload, goals 3 of 3 (die area
+9,959,162 um2, at most 10,050,000; window 3,857 cycles; 112,305 bursts/s), bench 15 of 15, gatesim 22 of 22,
+coverage 99.6% of lines and 99.4% of branches, mutants 28 of 30 and 15 of 20 in control, ``rtl`` 6 of 6 (1,107 of
+1,107 registers proved), equiv and crossings 10 of 10. The top's ``--release`` run has not run yet.
+
+Both tops' sign-off figures, from their record runs' reports (release 1.2: build/signoff/neiva_demod_eco of the
+``make signoff`` run in runs/r14_settings_eco.rst, whose figures equal its rows in runs/signoff.csv), are in
+runs/r15_compare_neiva_demod.inc, written by scripts/signoff_compare.py. TNS is 0 everywhere.
+
+.. include:: r15_compare_neiva_demod.inc
+
+Before and after, from the own checks and the runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - starting utilization of the partition
+     - 52% (its floorplan target)
+     - 62.0% (floorplan check)
+   * - global-route overflow, partition and top
+     - 0 and 0
+     - 0 and 0
+   * - flat setup / hold, slow; hold, fast (func / shift)
+     - +0.388 / +0.164 ns; +0.067 ns (func)
+     - +0.315 / +0.313 ns; +0.071 / +0.040 ns
+   * - tap spread slow / typ / fast
+     - 67 / 46 / 35 ps
+     - 70 / 51 / 39 ps
+   * - insertion delay slow / fast
+     - 4.223 / 1.937 ns
+     - 4.109 / 1.962 ns
+   * - skew in a partition / the top / across the block (slow)
+     - 0.385 / 0.383 / 0.537 ns
+     - 0.374 / 0.212 / 0.470 ns
+   * - hold and delay cells, partition / top
+     - 1.89% / 1.47%
+     - 1.82% / 1.32%
+   * - flow run time
+     - partition to its final database 98 minutes, top and ECOs to 2 hours 9 minutes (fresh-clone run,
+       runs/r14_settings_eco.rst)
+     - not measured in one run: partition sizing 70 minutes, top from synthesis to GDS about 55 minutes; the
+       fresh-clone run has not run
+
+Release 1.2's flat, tap, insertion and skew figures are those the README gives for it (some from release 1.1's
+layouts, as it says there); release 1.3's are from ``make compact-own-checks`` on the final layouts.
+
 What is open
 ------------
 

@@ -58,6 +58,23 @@ neiva_demod,setup_slack_ns,0.202833
 neiva_demod,synth_cells,3379
 neiva_demod,timed_endpoints,6680
 neiva_demod,wire_length_um,914690
+neiva_demod_compact,bench_cycles,30235
+neiva_demod_compact,bench_window_cycles,3857
+neiva_demod_compact,bench_window_interval_cycles,1024
+neiva_demod_compact,block_bursts_per_s,112305
+neiva_demod_compact,cell_area_um2,127647
+neiva_demod_compact,core_area_um2,9.92168e+06
+neiva_demod_compact,die_area_um2,9.95916e+06
+neiva_demod_compact,excepted_endpoints,2178
+neiva_demod_compact,exceptions,22
+neiva_demod_compact,hold_slack_ns,0.078137
+neiva_demod_compact,max_delays_ns,48.695
+neiva_demod_compact,period_ns,8.695
+neiva_demod_compact,power_mw,229.324
+neiva_demod_compact,setup_slack_ns,0.120142
+neiva_demod_compact,synth_cells,3381
+neiva_demod_compact,timed_endpoints,6700
+neiva_demod_compact,wire_length_um,809682
 neiva_demod_eco,bench_cycles,30235
 neiva_demod_eco,bench_window_cycles,3857
 neiva_demod_eco,bench_window_interval_cycles,1024

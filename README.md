@@ -68,37 +68,55 @@ SIGNOFF PASS on both ECO configurations:
 One `make signoff` from a fresh clone of 273ad9d with an empty build folder gave SIGNOFF PASS at both ECO levels in
 one invocation, with every own check passing, and built layouts equal to those of the runs above.
 
-Release 1.3, the compact derivative, is in progress and not signed off (its section below).
+Release 1.3, the compact derivative, has SIGNOFF PASS from `signoff run --record` at both compact levels and from
+`--release` at the partition; the top's `--release` run and the one-invocation `make signoff-compact` from a
+fresh clone are still to run (its section below).
 
 Release 1.1 stays signed off as its note below says, and `make signoff-release-1.1` still rebuilds and signs off
 its layouts.
 
-## Release 1.3: compact derivative (in progress)
+## Release 1.3: compact derivative
 
 Release 1.3 is release 1.2's design laid out again at 62% starting utilization, for integrators with less room:
-the same RTL (release 1.2's sources from `make eco-src`), benches, ports, clocks and modes, a new synthesis and a new
-layout of both levels in `build/compact/LEVEL` (`make compact`, `make handoff-compact`, `make signoff-compact`).
-Its settings are in flow/compact and its configurations are `demod_part_compact` and `neiva_demod_compact`. Release
-1.2 is unchanged: no release setting, script or configuration changed, and every release stage's stamp is the
-one of its sign-off (`scripts/release_stage_inputs.sh`, 31 of 31), so `make` and `make signoff` rebuild and sign off
-release 1.2 as before.
+the same RTL (release 1.2's sources from `make eco-src`), benches, ports, clocks, modes and port budgets, a new
+synthesis and a new layout of both levels in `build/compact/LEVEL` (`make compact`, `make handoff-compact`,
+`make signoff-compact`). Its settings are in flow/compact and its configurations are `demod_part_compact` and
+`neiva_demod_compact`. Release 1.2 is unchanged: no release setting, stage script or configuration changed, and
+every release stage's stamp is the one of its sign-off (`scripts/release_stage_inputs.sh`, 31 of 31), so `make`
+and `make signoff` rebuild and sign off release 1.2 as before. The record is runs/r15_compact.rst.
 
-It is not signed off. The partition has been placed, routed and taken through the timing ECO. The second round of
-the release's sizing script stops with an OpenROAD error (EST-0104) after the router has run in the same session,
-so the sizing stage has no result yet; a round in a fresh session works, and the stage is to run one round a
-session. The top, the sign-off
-runs and the own checks on the compact layouts have not run yet. The record is runs/r15_compact.rst.
+<img src="runs/img/compact_block.png" width="480" alt="the compact block with its four partitions, from its GDS">
 
-![the compact partition, placed](runs/img/compact_demod_part_place.png)
+Status: `signoff run --record` gave SIGNOFF PASS on `demod_part_compact` (29 checks passed, DRC 3 of 3 with the
+kit's extra rules) and on `neiva_demod_compact` (30 passed, levels among them, DRC 3 of 3 with the extra rules), and
+`signoff run --release` gave SIGNOFF PASS on `demod_part_compact` (30 passed, record 16 of 16). Every own check
+passes on the compact layouts (`make compact-own-checks`). Not yet run: `--release` on `neiva_demod_compact`, and one
+`make signoff-compact` from a fresh clone with an empty build folder. Release 1.3 is therefore not yet declared;
+the layouts signed off so far are those of commit 4064444 (the last commit that changed a flow file), built stage by stage with its scripts
+(runs/r15_compact.rst, What is open).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| partition starting utilization | 62% | 62.0% (cells 852,993 um2, SRAMs 496,712 um2) | `make check-floorplan` in the compact make |
-| partition die area (goal) | at most 2,215,000 um2 | 1,733.76 x 1,266.30 um, 2,195,460 um2 | floorplan |
-| top die area (goal), aspect | at most 10,050,000 um2, about 1.25:1 | 3,527.04 x 2,823.66 um (9,959,162 um2, 1.249:1) derived from the partition; not built yet | specification, Compact derivative |
+| partition starting utilization | 62% | 62.0% (cells 852,993 um2, SRAMs 496,712 um2); 67.2% at sign-off | `make check-floorplan` in the compact make; `signoff run` |
+| partition die area (goal) | at most 2,215,000 um2 | 1,733.76 x 1,266.30 um, 2,195,460 um2 | `signoff run`, goals |
+| top die area (goal), aspect | at most 10,050,000 um2, about 1.25:1 | 3,527.04 x 2,823.66 um, 9,959,162 um2; aspect 1.249:1, channels 29.76 um | `signoff run`, goals; floorplan check |
 | global route of the placed partition | no overflow | no overflow; Metal2 and Metal3 demand 35.5 and 55.2 k/mm2 (release 1.2: 41.0 and 66.3) | `make compact-groute-trial` |
-| detailed route of the partition | clean | 0 violations after 9 iterations, no antenna violation | routing stage |
-| every other target | as release 1.2 | not measured yet | |
+| setup and hold slack, every corner and mode | not negative | partition +0.135 / +0.083 ns; top +0.120 / +0.078 ns | `signoff run`, slack |
+| flat setup and hold across both levels, all four partition contexts | not negative | +0.315 / +0.313 ns (slow), +2.645 / +0.071 ns (fast), +0.040 ns hold in mode shift (fast); 84 of 84 judgements | `make compact-own-checks` |
+| H-tree tap spread | at most 150 ps | 70 ps (slow), 51 ps (typ), 39 ps (fast) | `make compact-own-checks` |
+| insertion delay, `clk` pin to any flop | at most 5.1 ns | 4.109 ns (slow), 1.962 ns (fast) | `make compact-own-checks` |
+| skew inside a partition / the top's tree / across the block | 0.5 / 0.5 / 0.8 ns | 0.374 / 0.212 / 0.470 ns (slow) | `make compact-own-checks` |
+| mean latency difference of the levels; latency window | at most 0.15 ns; at most 0.65 ns | 0.116 ns; 0.400 ns (slow) | `make compact-own-checks` |
+| stream ports from the mean arrival at the top's registers | not negative | least margin +0.143 ns (`s_axis_*` input hold, fast); the top's registers 3.519 ns from the `clk` pin at the slow corner (doc/integration.rst) | `make compact-own-checks` |
+| hold and delay cells | under 10% of cell area | 1.82% (partition), 1.32% (top) | `make compact-own-checks` |
+| static IR drop | 1.5% a level | 0.098% (partition); 0.112% (top) | `signoff run`, ir |
+| power on the workload | none | 55.1 mW (partition), 229.3 mW (top) | `signoff run`, power |
+| scan chains flush; no unknown control output after reset; TM2.bR | as release 1.2 | every chain with 0 mismatches (6,944 shift cycles); 0 of 1,313 samples; 3,926 TopMetal2 shapes pass | `make compact-own-checks` |
+| DRC, LVS, antennas, router | clean | partition DRC 3 of 3 with the kit's extra rules, LVS, routing, antennas; top DRC 3 of 3 with the kit's extra rules, LVS, routing, antennas | `signoff run` |
+| coverage, mutants | as release 1.2 | partition 99.6% / 99.0%, 26 of 30 and 19 of 20; top 99.6% / 99.4%, 28 of 30 and 15 of 20 | `signoff run` |
+
+The window time, block rate, cell estimates and bench figures are release 1.2's: the RTL and benches are the same,
+and the compact partition's bench window is 3,714 cycles as in release 1.2.
 
 ## Release 1.2
 
