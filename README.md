@@ -83,7 +83,9 @@ synthesis and a new layout of both levels in `build/compact/LEVEL` (`make compac
 `make signoff-compact`). Its settings are in flow/compact and its configurations are `demod_part_compact` and
 `neiva_demod_compact`. Release 1.2 is unchanged: no release setting, stage script or configuration changed, and
 every release stage's stamp is the one of its sign-off (`scripts/release_stage_inputs.sh`, 31 of 31), so `make`
-and `make signoff` rebuild and sign off release 1.2 as before. The record is runs/r15_compact.rst.
+and `make signoff` rebuild and sign off release 1.2 as before. The one shared change is the Makefile's sizing
+recipe, which takes its command from `SIZE_COMMAND` (default: the release's) and touches its result; a clean
+`make signoff` of release 1.2 has not run since. The record is runs/r15_compact.rst.
 
 <img src="runs/img/compact_block.png" width="480" alt="the compact block with its four partitions, from its GDS">
 
@@ -92,8 +94,8 @@ kit's extra rules) and on `neiva_demod_compact` (30 passed, levels among them, D
 `signoff run --release` gave SIGNOFF PASS on `demod_part_compact` (30 passed, record 16 of 16). Every own check
 passes on the compact layouts (`make compact-own-checks`). Not yet run: `--release` on `neiva_demod_compact`, and one
 `make signoff-compact` from a fresh clone with an empty build folder. Release 1.3 is therefore not yet declared;
-the layouts signed off so far are those of commit 4064444 (the last commit that changed a flow file), built stage by stage with its scripts
-(runs/r15_compact.rst, What is open).
+the layouts signed off so far are those of commit 4064444 (the last commit that changed a flow file), built
+stage by stage with its scripts (runs/r15_compact.rst, What is open).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
