@@ -1,6 +1,7 @@
-# LEGALIZE AFTER THE ANTENNA DIODES
-# In the compact partition, after the antenna repair's diodes, one SRAM output register fixed at its pin
-# (srch_a_i_sg13g2_dfrbpq_1_Q_9) had a neighbour inside its padding and the stage's placement check stopped. A
+# LEGALIZE AROUND RESIZED FIXED REGISTERS
+# In the compact partition, the timing repair at global route upsized one SRAM output register that is fixed at
+# its pin (srch_a_i_sg13g2_dfrbpq_1_Q_8, to sg13g2_sdfrbpq_2), which grew into the padding of its fixed
+# neighbour (srch_a_i_sg13g2_dfrbpq_1_Q_9, 0.48 um apart), and the stage's placement check stopped. A
 # legalization of the movable cells did not clear it. Every pair closer than the padding that involves a fixed
 # cell is printed, those fixed cells are freed for one legalization and fixed again, and the nets of any cell that
 # moves are routed again.
@@ -46,7 +47,7 @@ proc check_placement {args} {
         global_route -start_incremental
         set_placement_padding -global -left 1 -right 1
         detailed_placement -max_displacement {500 100}
-        global_route -end_incremental -congestion_report_file $::build_dir/7_groute.congestion_diodes.rpt
+        global_route -end_incremental -congestion_report_file $::build_dir/7_groute.congestion_legalized.rpt
         foreach inst $freed { $inst setPlacementStatus FIRM }
     }
     release_check_placement {*}$args
