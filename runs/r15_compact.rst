@@ -435,7 +435,11 @@ electrical 19 of 19, DRC 3 of 3 with the kit's extra rules (2,953 s; the partiti
 LVS, routing, antenna, IR 0.112% (VDD) and 0.104% (VSS), power 229.3 mW on the workload, goals 3 of 3 (die area
 9,959,162 um2, at most 10,050,000; window 3,857 cycles; 112,305 bursts/s), bench 15 of 15, gatesim 22 of 22,
 coverage 99.6% of lines and 99.4% of branches, mutants 28 of 30 and 15 of 20 in control, ``rtl`` 6 of 6 (1,107 of
-1,107 registers proved), equiv and crossings 10 of 10. The top's ``--release`` run has not run yet.
+1,107 registers proved), equiv and crossings 10 of 10.
+
+``signoff run signoff/neiva_demod_compact.toml --release`` on the same files then gave SIGNOFF PASS in 54 minutes on
+10 jobs, beside the fresh-clone run below: 31 checks passed, record 19 of 19 (every figure equal to the record
+run's) and levels among them; not applicable: frozen, rebuilt, faults. DRC took 3,220 s of it.
 
 Both tops' sign-off figures, from their record runs' reports (release 1.2: build/signoff/neiva_demod_eco of the
 ``make signoff`` run in runs/r14_settings_eco.rst, whose figures equal its rows in runs/signoff.csv), are in

@@ -272,11 +272,12 @@ corners. Overflow and DRC are not measured before routing.
        1.098 ns of slew); both fixed in the derivative's tree and sizing stages of the top
    * - r15_compact (top sign-off)
      - neiva_demod
-     - the top rebuilt from its tree and sizing stages; ``signoff run signoff/neiva_demod_compact.toml --record``;
-       own checks on both compact levels
+     - the top rebuilt from its tree and sizing stages; ``signoff run signoff/neiva_demod_compact.toml --record``,
+       then ``--release``; own checks on both compact levels
      - +0.120 (sign-off); +0.315 (flat, slow)
      - 0
      - +0.078 (sign-off); +0.040 (flat, fast, shift)
      - 0
      - 0 (sign-off decks, with the kit's extra rules)
-     - SIGNOFF PASS, 30 passed, levels among them; die 9,959,162 um2 at 1.249:1; every own check passing
+     - SIGNOFF PASS both: 30 passed (record), 31 passed (release, record 19 of 19), levels among them; die
+       9,959,162 um2 at 1.249:1; every own check passing

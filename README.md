@@ -68,9 +68,8 @@ SIGNOFF PASS on both ECO configurations:
 One `make signoff` from a fresh clone of 273ad9d with an empty build folder gave SIGNOFF PASS at both ECO levels in
 one invocation, with every own check passing, and built layouts equal to those of the runs above.
 
-Release 1.3, the compact derivative, has SIGNOFF PASS from `signoff run --record` at both compact levels and from
-`--release` at the partition; the top's `--release` run and the one-invocation `make signoff-compact` from a
-fresh clone are still to run (its section below).
+Release 1.3, the compact derivative, has SIGNOFF PASS from `signoff run --record` and then `--release` at both
+compact levels; the one-invocation `make signoff-compact` from a fresh clone is still to run (its section below).
 
 Release 1.1 stays signed off as its note below says, and `make signoff-release-1.1` still rebuilds and signs off
 its layouts.
@@ -91,11 +90,12 @@ recipe, which takes its command from `SIZE_COMMAND` (default: the release's) and
 
 Status: `signoff run --record` gave SIGNOFF PASS on `demod_part_compact` (29 checks passed, DRC 3 of 3 with the
 kit's extra rules) and on `neiva_demod_compact` (30 passed, levels among them, DRC 3 of 3 with the extra rules), and
-`signoff run --release` gave SIGNOFF PASS on `demod_part_compact` (30 passed, record 16 of 16). Every own check
-passes on the compact layouts (`make compact-own-checks`). Not yet run: `--release` on `neiva_demod_compact`, and one
-`make signoff-compact` from a fresh clone with an empty build folder. Release 1.3 is therefore not yet declared;
-the layouts signed off so far are those of commit 4064444 (the last commit that changed a flow file), built
-stage by stage with its scripts (runs/r15_compact.rst, What is open).
+`signoff run --release` gave SIGNOFF PASS on `demod_part_compact` (30 passed, record 16 of 16) and on
+`neiva_demod_compact` (31 passed, record 19 of 19, levels among them). Every own check passes on the compact layouts
+(`make compact-own-checks`). Not yet run: one `make signoff-compact` from a fresh clone with an empty build
+folder. Release 1.3 is therefore not yet declared; the layouts signed off so far were built stage by stage with
+the scripts of commit 4064444 (94b0ad3 then changed only a comment and a report name in the partition's
+global-route hook; runs/r15_compact.rst, What is open).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
