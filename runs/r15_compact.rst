@@ -498,9 +498,10 @@ What is open
 - The Makefile's sizing recipe changed (its command from ``SIZE_COMMAND``, default the release's, and a touch of
   its result). No release stage input changed (``scripts/release_stage_inputs.sh``, 31 of 31); a clean
   ``make signoff`` of release 1.2 has not run since.
-- The comment of flow/compact/demod_part/hooks/groute.tcl names the antenna diodes as the cause of the padding
-  failure; the listing showed a fixed register resized by the setup repair (above). It is left as it is, since an
-  edit of the file reruns the partition from that stage and the sign-off runs above read the layout built with it.
+- The comment of flow/compact/demod_part/hooks/groute.tcl named the antenna diodes as the cause of the padding
+  failure, where the listing showed a fixed register resized by the setup repair (above). Commit 94b0ad3 corrected
+  the comment and named the hook's congestion report after the legalization; the sign-off runs above read the
+  layouts built before that edit, and the fresh-clone run below was made after it.
 - The release sizing script stops with EST-0104 on the compact partition when a repair follows the detailed router
   in the same session; the derivative runs a round a session instead, and the OpenROAD fault itself is not
   reported here.
