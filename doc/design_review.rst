@@ -285,7 +285,9 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
      - 31 of 31 release stamps unchanged after the derivative's commits; the comparison fails with a release
        setting changed; the floorplan check fails the compact floorplan against the release target. The Makefile's
        sizing recipe now reads its command from ``SIZE_COMMAND`` (default: the release command) and touches its
-       result; no release stage input changed, and no clean ``make signoff`` of release 1.2 has run since
+       result; no release stage input changed, and one ``make signoff`` from a fresh clone of 94b0ad3 gave SIGNOFF
+       PASS at both ECO levels with release 1.2's databases, netlists and DEFs byte-identical and its GDS equal
+       shape by shape (``scripts/same_layouts.py``, runs/r15_compact.rst)
    * - D-4
      - A spine lowered at the top after the partition is solved breaks the 1.25:1 die (1.29:1 at 200 um).
      - medium

@@ -24,6 +24,26 @@ runs/r14_settings_eco.rst). After the derivative's commits it printed::
 With one comment line appended to flow/demod_part/clock.tcl it printed ``FAIL: release stage inputs: 2 of 31 stamps
 changed`` (6_cts and 7_groute), so the comparison sees a changed input.
 
+The Makefile's sizing recipe is shared and did change: it takes its command from ``SIZE_COMMAND``, whose default is
+the release's command, and touches its result. So ``make signoff`` ran once from a fresh clone of 94b0ad3 with an
+empty build folder, at the lowest scheduling priority beside the derivative's fresh-clone run (below). In 286
+minutes it gave::
+
+    signoff: demod_part_eco exit status 0
+    signoff: neiva_demod_eco exit status 0
+    signoff: eco-own-checks exit status 0
+
+(SIGNOFF PASS with ``--record``: 29 checks passed at the partition, 30 at the top, lock not applicable in a clone
+with no locked folder beside it.) On the reports of release 1.2's sign-off, ``scripts/same_layouts.py`` printed::
+
+    PASS: same layouts: 4 of 4 files equal to those of the sign-off run (demod_part_eco)
+    PASS: same layouts: 5 of 5 files equal to those of the sign-off run (neiva_demod_eco)
+
+The base and ECO databases and netlists have the same bytes and both ECO GDS files the same shapes; the ECO DEFs
+of both levels and the base DEFs are byte-identical too. The record runs left runs/signoff.csv in the clone
+unchanged, and every figure of both reports equals that of release 1.2's sign-off reports except the RTL
+simulation's run time.
+
 Outline
 -------
 
@@ -447,6 +467,43 @@ runs/r15_compare_neiva_demod.inc, written by scripts/signoff_compare.py. TNS is 
 
 .. include:: r15_compare_neiva_demod.inc
 
+One make signoff-compact from a fresh clone
+-------------------------------------------
+
+``make signoff-compact`` ran once, in one invocation, in a fresh clone of 94b0ad3 with an empty build folder (a
+link to an empty cache folder), with the default ``SIGNOFF_JOBS=8`` and ``SIGNOFF_RECORD=--record``. It shared
+the machine with the top's ``--release`` run above (10 jobs, first 54 minutes), a clean ``make signoff`` of
+release 1.2 at the lowest priority (below) and one ``.ci/run``. It ended after 264 minutes with::
+
+    signoff: demod_part_compact exit status 0
+    signoff: neiva_demod_compact exit status 0
+    signoff: compact-own-checks exit status 0
+
+- Partition, from synthesis to its GDS, 144 minutes: synthesis and link 2, scan, floorplan and grid under 1,
+  placement 9, tree 5, global route with its repair 8, detailed route with antenna rounds 25, timing ECO 24,
+  sizing 71 (three rounds, the same slacks as in the stage-by-stage build: -0.037, -0.005, -0.011 ns own
+  extraction), final database and GDS 1; its views 1.
+- Top, from synthesis to its GDS, 22 minutes; hand-off views 2.
+- ``signoff run signoff/demod_part_compact.toml --record``: SIGNOFF PASS, 28 passed (lock is not applicable in a
+  clone with no locked folder beside it; record, since it records), 70 minutes, beside the top's build.
+- ``signoff run signoff/neiva_demod_compact.toml --record``: SIGNOFF PASS, 29 passed, levels among them, 55 minutes.
+- The own checks (``make compact-own-checks``): every check passed, with the same flat timing summary as the
+  stage-by-stage build (build/compact/flat/summary.txt compared line by line).
+
+The layouts are those signed off above. ``scripts/same_layouts.py`` compares the files that a sign-off report lists
+as read (by their SHA-256 in the report) with the rebuilt ones, and a GDS whose bytes differ shape by shape with
+KLayout's LayoutDiff against the file that run read. On the record reports of the stage-by-stage layouts it
+printed::
+
+    PASS: same layouts: 3 of 3 files equal to those of the sign-off run (demod_part_compact)
+    PASS: same layouts: 4 of 4 files equal to those of the sign-off run (neiva_demod_compact)
+
+Netlists and databases have the same bytes, and each GDS has the same shapes (its header holds the date of its
+writing). The DEFs of both levels are byte-identical too. The script failed, as it should, on a folder where the
+partition's GDS was another layout's and its database was missing (``FAIL: same layouts: 2 of 4 files differ``).
+The record runs rewrote runs/signoff.csv in the clone with the same content: every figure of both reports equals
+that of the stage-by-stage record runs, except the RTL simulation's run time.
+
 Before and after, from the own checks and the runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -480,8 +537,8 @@ Before and after, from the own checks and the runs
    * - flow run time
      - partition to its final database 98 minutes, top and ECOs to 2 hours 9 minutes (fresh-clone run,
        runs/r14_settings_eco.rst)
-     - not measured in one run: partition sizing 70 minutes, top from synthesis to GDS about 55 minutes; the
-       fresh-clone run has not run
+     - ``make signoff-compact`` from a fresh clone: 264 minutes in all; partition to its GDS 144 (sizing 71), top
+       22, partition sign-off 70 beside the top's build, top sign-off 55 (above)
 
 Release 1.2's flat, tap, insertion and skew figures are those the README gives for it (some from release 1.1's
 layouts, as it says there); release 1.3's are from ``make compact-own-checks`` on the final layouts.
@@ -489,19 +546,12 @@ layouts, as it says there); release 1.3's are from ``make compact-own-checks`` o
 What is open
 ------------
 
-- One ``make signoff-compact`` from a fresh clone with an empty build folder has not run. The layouts above were
-  built stage by stage with the committed scripts, and two of the top's stages were changed and run again after
-  a sign-off failure each; a fresh run rebuilds both levels from synthesis (about four hours for the partition on
-  this machine, as its stages' times above add up) and is the next step.
 - The partition's own extraction reads -0.011 ns of setup where sign-off reads +0.135 ns (above); the sizing stage
   judges by its own extraction and ends after three rounds with that figure.
-- The Makefile's sizing recipe changed (its command from ``SIZE_COMMAND``, default the release's, and a touch of
-  its result). No release stage input changed (``scripts/release_stage_inputs.sh``, 31 of 31); a clean
-  ``make signoff`` of release 1.2 has not run since.
 - The comment of flow/compact/demod_part/hooks/groute.tcl named the antenna diodes as the cause of the padding
   failure, where the listing showed a fixed register resized by the setup repair (above). Commit 94b0ad3 corrected
   the comment and named the hook's congestion report after the legalization; the sign-off runs above read the
-  layouts built before that edit, and the fresh-clone run below was made after it.
+  layouts built before that edit; the fresh-clone run above was made after it and rebuilt the same layouts.
 - The release sizing script stops with EST-0104 on the compact partition when a repair follows the detailed router
   in the same session; the derivative runs a round a session instead, and the OpenROAD fault itself is not
   reported here.

@@ -281,3 +281,26 @@ corners. Overflow and DRC are not measured before routing.
      - 0 (sign-off decks, with the kit's extra rules)
      - SIGNOFF PASS both: 30 passed (record), 31 passed (release, record 19 of 19), levels among them; die
        9,959,162 um2 at 1.249:1; every own check passing
+   * - r15_compact (fresh-clone run)
+     - both
+     - ``make signoff-compact`` from a fresh clone of 94b0ad3 with an empty build folder: both compact levels to
+       GDS and hand-off views, their sign-off with ``--record`` and the own checks, 264 minutes
+     - +0.135 (partition), +0.120 (top), sign-off; +0.315 (flat)
+     - 0
+     - +0.083 (partition), +0.078 (top), sign-off; +0.040 (flat, fast, shift)
+     - 0
+     - 0 (sign-off decks at both levels)
+     - SIGNOFF PASS at both compact levels in one invocation, every own check passing; databases, netlists and DEFs
+       byte-identical to the signed-off layouts and GDS equal shape by shape (scripts/same_layouts.py)
+   * - r15_compact (release 1.2 clean run)
+     - both
+     - ``make signoff`` from a fresh clone of 94b0ad3 with an empty build folder, after the shared sizing recipe's
+       change: both release levels to GDS, both ECOs, their sign-off with ``--record`` and the own checks, 286
+       minutes at the lowest priority beside the run above
+     - +0.056 (partition), +0.203 (top), sign-off
+     - 0
+     - +0.107 (partition), +0.065 (top), sign-off
+     - 0
+     - 0 (sign-off decks at both levels)
+     - SIGNOFF PASS at both ECO levels, every own check passing; layouts equal to release 1.2's sign-off
+       (scripts/same_layouts.py) and runs/signoff.csv unchanged

@@ -66,10 +66,12 @@ SIGNOFF PASS on both ECO configurations:
   or moved, and 30 nets rerouted.
 
 One `make signoff` from a fresh clone of 273ad9d with an empty build folder gave SIGNOFF PASS at both ECO levels in
-one invocation, with every own check passing, and built layouts equal to those of the runs above.
+one invocation, with every own check passing, and built layouts equal to those of the runs above; so did one from a
+fresh clone of 94b0ad3, after release 1.3's changes (runs/r15_compact.rst).
 
-Release 1.3, the compact derivative, has SIGNOFF PASS from `signoff run --record` and then `--release` at both
-compact levels; the one-invocation `make signoff-compact` from a fresh clone is still to run (its section below).
+Release 1.3, the compact derivative, is declared at commit 94b0ad3: `signoff run --record` and then `--release`
+give SIGNOFF PASS at both compact levels, and one `make signoff-compact` from a fresh clone of 94b0ad3 with an
+empty build folder gave SIGNOFF PASS at both in one invocation, with every own check passing (its section below).
 
 Release 1.1 stays signed off as its note below says, and `make signoff-release-1.1` still rebuilds and signs off
 its layouts.
@@ -83,19 +85,24 @@ synthesis and a new layout of both levels in `build/compact/LEVEL` (`make compac
 `neiva_demod_compact`. Release 1.2 is unchanged: no release setting, stage script or configuration changed, and
 every release stage's stamp is the one of its sign-off (`scripts/release_stage_inputs.sh`, 31 of 31), so `make`
 and `make signoff` rebuild and sign off release 1.2 as before. The one shared change is the Makefile's sizing
-recipe, which takes its command from `SIZE_COMMAND` (default: the release's) and touches its result; a clean
-`make signoff` of release 1.2 has not run since. The record is runs/r15_compact.rst.
+recipe, which takes its command from `SIZE_COMMAND` (default: the release's) and touches its result. After it, one
+`make signoff` from a fresh clone of 94b0ad3 with an empty build folder gave SIGNOFF PASS at both ECO levels with
+every own check passing, and built release 1.2's databases, netlists and DEFs byte for byte and its GDS shape for
+shape as signed off (`scripts/same_layouts.py`), with every sign-off figure equal to runs/signoff.csv. The record
+is runs/r15_compact.rst.
 
 <img src="runs/img/compact_block.png" width="480" alt="the compact block with its four partitions, from its GDS">
 
-Status: `signoff run --record` gave SIGNOFF PASS on `demod_part_compact` (29 checks passed, DRC 3 of 3 with the
-kit's extra rules) and on `neiva_demod_compact` (30 passed, levels among them, DRC 3 of 3 with the extra rules), and
-`signoff run --release` gave SIGNOFF PASS on `demod_part_compact` (30 passed, record 16 of 16) and on
-`neiva_demod_compact` (31 passed, record 19 of 19, levels among them). Every own check passes on the compact layouts
-(`make compact-own-checks`). Not yet run: one `make signoff-compact` from a fresh clone with an empty build
-folder. Release 1.3 is therefore not yet declared; the layouts signed off so far were built stage by stage with
-the scripts of commit 4064444 (94b0ad3 then changed only a comment and a report name in the partition's
-global-route hook; runs/r15_compact.rst, What is open).
+Status: release 1.3 is declared at commit 94b0ad3, from run r15_compact (runs/r15_compact.rst).
+
+- `signoff run --record` gave SIGNOFF PASS on `demod_part_compact` (29 checks passed, DRC 3 of 3 with the kit's
+  extra rules) and on `neiva_demod_compact` (30 passed, levels among them, DRC 3 of 3 with the extra rules), and
+  `signoff run --release` gave SIGNOFF PASS on both (30 passed, record 16 of 16; 31 passed, record 19 of 19,
+  levels among them). Every own check passes on the compact layouts (`make compact-own-checks`).
+- One `make signoff-compact` from a fresh clone of 94b0ad3 with an empty build folder gave SIGNOFF PASS at
+  `demod_part_compact` and `neiva_demod_compact` in one invocation, with every own check passing, in 264 minutes
+  on this machine beside other runs. Its databases, netlists and DEFs are byte-identical to those of the runs
+  above, and its GDS files have the same shapes (`scripts/same_layouts.py`; a GDS holds the date of its writing).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -119,6 +126,12 @@ global-route hook; runs/r15_compact.rst, What is open).
 
 The window time, block rate, cell estimates and bench figures are release 1.2's: the RTL and benches are the same,
 and the compact partition's bench window is 3,714 cycles as in release 1.2.
+
+Open in release 1.3 (runs/r15_compact.rst, What is open): the partition's own extraction reads -0.011 ns of setup
+where sign-off reads +0.135 ns, and its sizing stage ends after three rounds with that figure; the release sizing
+script stops with EST-0104 when a repair follows the detailed router in the same session, so the derivative runs a
+round a session, and the OpenROAD fault is not reported upstream; how much of the partition's setup the balanced
+gated branch gave was not measured on its own.
 
 ## Release 1.2
 
@@ -281,7 +294,9 @@ signs the design off), Yosys with read_slang, OpenROAD and OpenSTA (`sta`), KLay
 | `make vectors` | regenerates `tests/cases/` and `rtl/demod_consts_pkg.sv` from the reference model |
 
 From a clean clone with an empty home folder, `.ci/run` took 9 minutes 12 seconds and, in a second run, 9 minutes
-36 seconds, while other OpenROAD runs shared the machine (one to four cores).
+36 seconds, while other OpenROAD runs shared the machine (one to four cores). With every release 1.3 addition in
+(commit 005c331), it took 11 minutes 41 seconds while the partition sign-off runs of two fresh-clone runs
+(runs/r15_compact.rst) shared the machine.
 
 Build products go to `build/`, which may be a link to a cache folder. In the release 1.2 clean run, from an empty
 build folder and beside four sign-off runs at `-j 4`, `make signoff` took 237 minutes: 98 for the release partition
