@@ -16,3 +16,4 @@ at 115 MHz from four hardened demodulator partitions and a top.
    htree
    handoff
    design_review
+   releases
