@@ -34,6 +34,8 @@ FLOW_LIB := flow/lib/common.tcl$(if $(FLOW_VARIANT), flow/$(FLOW_VARIANT)/run.tc
 # (flow/compact/run.tcl). Without FLOW_VARIANT both give nothing, so the release stages' inputs stay as they are.
 variant_files = $(if $(FLOW_VARIANT),$(wildcard $(addprefix flow/$(FLOW_VARIANT)/$(1)/,$(2))))
 variant_hooks = $(call variant_files,$(1),$(addprefix hooks/,$(2)))
+# A derivative's constraints, constraints/VARIANT/LEVEL/func.sdc, where it has its own (flow/grade125/run.tcl).
+variant_sdc = $(if $(FLOW_VARIANT),$(wildcard constraints/$(FLOW_VARIANT)/$(1)/func.sdc))
 SYNTH_SCRIPT := $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT)/synth.tcl,flow/lib/synth.tcl)
 CI_CHECK := flow/lib/ci_check.tcl
 
@@ -80,8 +82,8 @@ $(BUILD_DIR)/$(1)/2_scan.stamp: $(BUILD_DIR)/$(1)/1_synth.odb flow/lib/scan_repl
 $(BUILD_DIR)/$(1)/2_scan.odb: $(BUILD_DIR)/$(1)/2_scan.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/scan_replace.tcl > $(BUILD_DIR)/$(1)/2_scan.log 2>&1
 
-$(BUILD_DIR)/$(1)/3_floorplan.stamp: $(BUILD_DIR)/$(1)/2_scan.odb flow/lib/floorplan.tcl $(call variant_hooks,$(1),floorplan.tcl) flow/$(1)/floorplan.tcl $(call variant_files,$(1),floorplan.tcl) \
-  $(FLOW_LIB) flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc FORCE
+$(BUILD_DIR)/$(1)/3_floorplan.stamp: $(BUILD_DIR)/$(1)/2_scan.odb flow/lib/floorplan.tcl $(call variant_hooks,$(1),floorplan.tcl) flow/$(1)/floorplan.tcl $(call variant_files,$(1),floorplan.tcl pins.tcl) \
+  $(FLOW_LIB) flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc $(call variant_sdc,$(1)) FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/3_floorplan.odb: $(BUILD_DIR)/$(1)/3_floorplan.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/floorplan.tcl > $(BUILD_DIR)/$(1)/3_floorplan.log 2>&1
@@ -94,7 +96,7 @@ $(BUILD_DIR)/$(1)/4_pdn.odb: $(BUILD_DIR)/$(1)/4_pdn.stamp
 
 $(BUILD_DIR)/$(1)/5_place.stamp: private STAMP_TEXT = $(PLACE_EFFORT)
 $(BUILD_DIR)/$(1)/5_place.stamp: $(BUILD_DIR)/$(1)/4_pdn.odb flow/lib/place.tcl $(call variant_hooks,$(1),place.tcl) flow/lib/scan_stitch.tcl $(FLOW_LIB) \
-  flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc FORCE
+  flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc $(call variant_sdc,$(1)) FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/5_place.odb: $(BUILD_DIR)/$(1)/5_place.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/place.tcl > $(BUILD_DIR)/$(1)/5_place.log 2>&1
@@ -151,7 +153,7 @@ $(eval $(call stages,neiva_demod,$(TOP_MACROS) $(PARTITION_MACROS),demod_part,$(
 # propagated clocks in a session of its own, which reads the SDC only once the tree is built.
 define back_end
 $(BUILD_DIR)/$(1)/6_cts.stamp: $(BUILD_DIR)/$(1)/5_place.odb flow/lib/cts.tcl flow/lib/cts_repair.tcl $(call variant_hooks,$(1),cts.tcl cts_repair.tcl) flow/lib/htree.tcl \
-  flow/lib/tap_latency.tcl flow/$(1)/clock.tcl $(call variant_files,$(1),clock.tcl) $(FLOW_LIB) flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc $(2) FORCE
+  flow/lib/tap_latency.tcl flow/$(1)/clock.tcl $(call variant_files,$(1),clock.tcl) $(FLOW_LIB) flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc $(call variant_sdc,$(1)) $(2) FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/6_cts.odb: $(BUILD_DIR)/$(1)/6_cts.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/cts.tcl > $(BUILD_DIR)/$(1)/6_1_tree.log 2>&1
@@ -165,7 +167,7 @@ $(BUILD_DIR)/$(1)/6_cts.%.timing.rpt: $(BUILD_DIR)/$(1)/6_cts.odb flow/lib/repor
 	grep -E '^(timing|latency):' $$@
 
 $(BUILD_DIR)/$(1)/7_groute.stamp: $(BUILD_DIR)/$(1)/6_cts.odb flow/lib/groute.tcl $(call variant_hooks,$(1),groute.tcl) flow/lib/block_diodes.tcl flow/$(1)/route.tcl $(call variant_files,$(1),route.tcl) flow/$(1)/clock.tcl $(call variant_files,$(1),clock.tcl) \
-  $(FLOW_LIB) flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc FORCE
+  $(FLOW_LIB) flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc $(call variant_sdc,$(1)) FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/7_groute.odb: $(BUILD_DIR)/$(1)/7_groute.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/groute.tcl > $(BUILD_DIR)/$(1)/7_groute.log 2>&1
@@ -181,7 +183,7 @@ $(BUILD_DIR)/$(1)/8_route.odb: $(BUILD_DIR)/$(1)/8_route.stamp
 
 # Hold ECO on the routed database, with its own extraction.
 $(BUILD_DIR)/$(1)/9_eco.stamp: $(BUILD_DIR)/$(1)/8_route.odb flow/lib/eco.tcl $(call variant_hooks,$(1),eco.tcl) flow/lib/eco_procs.tcl flow/$(1)/eco.tcl $(call variant_files,$(1),eco.tcl) flow/$(1)/route.tcl $(call variant_files,$(1),route.tcl) \
-  $(FLOW_LIB) flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc FORCE
+  $(FLOW_LIB) flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc $(call variant_sdc,$(1)) FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/9_eco.odb: $(BUILD_DIR)/$(1)/9_eco.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD_ROUTE) flow/lib/eco.tcl > $(BUILD_DIR)/$(1)/9_eco.log 2>&1
@@ -189,7 +191,7 @@ $(BUILD_DIR)/$(1)/9_eco.odb: $(BUILD_DIR)/$(1)/9_eco.stamp
 
 # Sizing rounds on the routed database until the extracted slack holds.
 $(BUILD_DIR)/$(1)/10_size.stamp: $(BUILD_DIR)/$(1)/9_eco.odb flow/lib/size.tcl $(call variant_hooks,$(1),size.tcl) flow/lib/eco_procs.tcl flow/$(1)/eco.tcl $(call variant_files,$(1),eco.tcl) \
-  flow/$(1)/route.tcl $(call variant_files,$(1),route.tcl) $(FLOW_LIB) flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc \
+  flow/$(1)/route.tcl $(call variant_files,$(1),route.tcl) $(FLOW_LIB) flow/$(1)/setup.tcl $(call variant_files,$(1),setup.tcl) constraints/$(1)/func.sdc $(call variant_sdc,$(1)) \
   $(SIZE_FILES) FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/10_size.odb: $(BUILD_DIR)/$(1)/10_size.stamp
@@ -200,7 +202,7 @@ $(BUILD_DIR)/$(1)/10_size.odb: $(BUILD_DIR)/$(1)/10_size.stamp
 	touch $$@
 
 # Final database, netlist, DEF, SDC and extracted parasitics.
-$(BUILD_DIR)/$(1)/final.stamp: $(BUILD_DIR)/$(1)/10_size.odb flow/lib/final.tcl $(call variant_hooks,$(1),final.tcl) $(FLOW_LIB) constraints/$(1)/func.sdc FORCE
+$(BUILD_DIR)/$(1)/final.stamp: $(BUILD_DIR)/$(1)/10_size.odb flow/lib/final.tcl $(call variant_hooks,$(1),final.tcl) $(FLOW_LIB) constraints/$(1)/func.sdc $(call variant_sdc,$(1)) FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/final.tcl > $(BUILD_DIR)/$(1)/final.log 2>&1
@@ -221,7 +223,7 @@ $(BUILD_DIR)/$(1)/final.%.timing.rpt: $(BUILD_DIR)/$(1)/final.odb flow/lib/repor
 $(BUILD_DIR)/$(1)/views/views.stamp: private STAMP_TEXT = $(VIEW_STAGE)
 $(BUILD_DIR)/$(1)/views/views.stamp: $(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(BUILD_DIR)/$(1)/final.spef) flow/lib/abstract.tcl \
   flow/lib/abstract_antenna.py scripts/lef_pin_cutouts.py \
-  constraints/$(1)/func.sdc FORCE
+  constraints/$(1)/func.sdc $(call variant_sdc,$(1)) FORCE
 	$$(update_stamp)
 $(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/views/views.stamp
 	BLOCK=$(1) CORNER=slow VIEW=lef VIEW_STAGE=$(VIEW_STAGE) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/abstract.tcl \
@@ -434,6 +436,7 @@ include ci.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/compact.mk
+include flow/grade125.mk
 
 # SIGN-OFF
 # Release 1.2: the ECO levels from the committed sources and patches, the sign-off tool on each, then the

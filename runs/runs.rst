@@ -304,3 +304,14 @@ corners. Overflow and DRC are not measured before routing.
      - 0 (sign-off decks at both levels)
      - SIGNOFF PASS at both ECO levels, every own check passing; layouts equal to release 1.2's sign-off
        (scripts/same_layouts.py) and runs/signoff.csv unchanged
+   * - r16_grade125 (placed trial)
+     - both
+     - placement at 8.0 ns with release 1.2's sources, settings and constraints (grade's files), after placement
+       repair
+     - -0.202 (partition: multiplier bank), +0.086 (top: stream ports)
+     - -0.538 (partition), 0 (top)
+     - n/a
+     - n/a
+     - n/a
+     - partition 852,993 um2 of cells after scan replacement, 52.0% at the floorplan on release 1.2's core;
+       outline and pins equal to release 1.2's

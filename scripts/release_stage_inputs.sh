@@ -4,11 +4,15 @@
 # checksums of a stage's inputs, so an equal stamp means that the stage would not run again. The stamps are put
 # back as they were afterwards.
 # Usage: scripts/release_stage_inputs.sh [BUILD_DIR]
+# A derivative's stages are compared with STAGE_MAKE, its make command without BUILD_DIR, and STAGE_FOLDERS,
+# its level folders under BUILD_DIR.
 set -u
 build=${1:-build}
+folders=${STAGE_FOLDERS:-demod_part neiva_demod eco}
+stage_make=${STAGE_MAKE:-make --no-print-directory}
 saved=$(mktemp -d)
 
-stamps=$(cd "$build" 2>/dev/null && find demod_part neiva_demod eco -name '*.stamp' -not -path 'eco/handoff/*' 2>/dev/null | sort)
+stamps=$(cd "$build" 2>/dev/null && find $folders -name '*.stamp' -not -path 'eco/handoff/*' 2>/dev/null | sort)
 [ -n "$stamps" ] || { echo "FAIL: release stage inputs: no stamps under $build"; exit 1; }
 for stamp in $stamps; do
     mkdir -p "$saved/$(dirname "$stamp")"
@@ -21,13 +25,13 @@ restore() {
 trap restore EXIT
 
 held=()
-for file in $(cd "$build" && find demod_part neiva_demod eco -type f -not -name '*.stamp' -not -name '*.log' \
+for file in $(cd "$build" && find $folders -type f -not -name '*.stamp' -not -name '*.log' \
         -not -path 'eco/handoff/*'); do
     held+=(-o "$build/$file")
 done
 
-targets=$(for stamp in $stamps; do echo "$build/$stamp"; done)
-if ! make --no-print-directory -k BUILD_DIR="$build" "${held[@]}" $targets > "$saved/make.log" 2>&1; then
+targets=$(for stamp in $stamps; do printf "%s " "$build/$stamp"; done)
+if ! eval "$stage_make -k BUILD_DIR=$build ${held[*]} $targets" > "$saved/make.log" 2>&1; then
     tail -n 20 "$saved/make.log"
     echo "FAIL: release stage inputs: make could not write the stamps"
     exit 1

@@ -1,0 +1,114 @@
+# RELEASE 1.4: 125 MHZ SPEED GRADE
+# Release 1.2's design laid out again with clk at 8.0 ns, on release 1.2's outline and pins. Its RTL is release
+# 1.2's sources from make eco-src with the grade's own patch series (patches/grade125) applied to a copy in
+# build/grade125/src. Its stages are the release's stage rules in a make of their own, with the build folder
+# build/grade125 and FLOW_VARIANT = grade125, under which the stage scripts read flow/grade125/LEVEL/NAME.tcl in
+# place of flow/LEVEL/NAME.tcl where it exists, and constraints/grade125/LEVEL/MODE.sdc in place of
+# constraints/LEVEL/MODE.sdc (flow/grade125/run.tcl).
+GRADE_DIR := $(BUILD_DIR)/grade125
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(sort $(wildcard patches/grade125/*.patch))
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) FLOW_VARIANT=grade125 \
+  DESIGN_demod_part=designs/demod_part_grade125.json DESIGN_neiva_demod=designs/neiva_demod_grade125.json \
+  OPENROAD="flow/grade125/openroad.sh 4" OPENROAD_ROUTE="flow/grade125/openroad.sh 8" STA="flow/grade125/sta.sh 4"
+GRADE_PART_DIR := $(GRADE_DIR)/demod_part
+GRADE_TOP_DIR := $(GRADE_DIR)/neiva_demod
+
+.PHONY: grade125 grade125-src grade125-demod_part grade125-neiva_demod grade125-images handoff-grade125
+.PHONY: grade125-place grade125-trial
+
+ifeq ($(FLOW_VARIANT),)
+# SOURCES
+# Release 1.2's sources as make eco-src gives them, with the grade's patches applied in order. A patch that needs
+# fuzz or offsets fails. The list of the copy's checksums is the target, so that a stage behind it reruns when the
+# patched content changes.
+$(GRADE_SRC)/applied.stamp: private STAMP_TEXT = $(GRADE_PATCHES)
+$(GRADE_SRC)/applied.stamp: $(ECO_SRC)/applied $(GRADE_PATCHES) FORCE
+	$(update_stamp)
+
+$(GRADE_SRC)/applied: $(GRADE_SRC)/applied.stamp
+	rm -rf $(GRADE_SRC)/rtl && mkdir -p $(GRADE_SRC) && cp -r $(ECO_SRC)/rtl $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch > $(GRADE_SRC)/patch.log 2>&1 \
+	    || { cat $(GRADE_SRC)/patch.log; echo "grade125: $$patch does not apply cleanly"; exit 1; }; \
+	  ! grep -E '^Hunk .* (with fuzz|offset)' $(GRADE_SRC)/patch.log || { echo "grade125: $$patch applies only with offset or fuzz"; exit 1; }; \
+	done
+	cd $(GRADE_SRC) && md5sum rtl/*.sv > applied
+
+grade125-src: $(GRADE_SRC)/applied
+
+# LAYOUTS
+# Every stage of the grade runs in the inner make; its rules decide what is out of date.
+grade125: grade125-demod_part grade125-neiva_demod grade125-images
+
+grade125-demod_part: grade125-src
+	+$(GRADE_MAKE) final-demod_part gds-demod_part views
+
+grade125-neiva_demod: grade125-demod_part
+	+$(GRADE_MAKE) final-neiva_demod gds-neiva_demod
+
+grade125-images: grade125-neiva_demod
+	+$(GRADE_MAKE) $(GRADE_PART_DIR)/place.png $(GRADE_PART_DIR)/final.png $(GRADE_TOP_DIR)/final.png \
+	  $(GRADE_TOP_DIR)/block.png
+
+# The partition placed, for CI's floorplan check and the placed timing gate.
+grade125-place: grade125-src
+	+$(GRADE_MAKE) place-demod_part
+
+# PLACED TRIAL
+# Both levels placed and timed at the slow corner after placement repair, the top on the views of the placed
+# partition. The report lists the worst paths by group and the endpoints near critical (flow/grade125/trial.tcl).
+grade125-trial: grade125-src
+	+$(GRADE_MAKE) place-demod_part
+	+$(GRADE_MAKE) VIEW_STAGE=5_place views
+	+$(GRADE_MAKE) VIEW_STAGE=5_place place-neiva_demod $(GRADE_PART_DIR)/trial.rpt $(GRADE_TOP_DIR)/trial.rpt \
+	  $(GRADE_PART_DIR)/place.png $(GRADE_TOP_DIR)/place.png
+
+# Hand-off views of both levels in build/grade125/handoff/LEVEL.
+handoff-grade125: grade125
+	+$(GRADE_MAKE) handoff-demod_part handoff-neiva_demod
+endif
+
+# In the inner make only.
+ifeq ($(FLOW_VARIANT),grade125)
+$(BUILD_DIR)/%/trial.rpt: $(BUILD_DIR)/%/5_place.odb flow/grade125/trial.tcl flow/lib/common.tcl
+	BLOCK=$* STAGE=5_place PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/grade125/trial.tcl > $(BUILD_DIR)/$*/trial.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/$*/trial.log; exit 1; }
+	grep -h '^trial:' $(BUILD_DIR)/$*/trial.log | tee $@
+
+# The constraints of each mode in the hand-off folder come from the grade's own.
+$(foreach level,demod_part neiva_demod,$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc: constraints/grade125/$(level)/$(mode).sdc)))
+endif
+
+# RELEASE STAGE INPUTS
+# The grade's files must leave every stage of releases 1.2 and 1.3 as it is: each stamp of the release and compact
+# layouts is written again from the working tree and compared (scripts/release_stage_inputs.sh).
+ifeq ($(FLOW_VARIANT),)
+.PHONY: release-stage-inputs
+release-stage-inputs:
+	scripts/release_stage_inputs.sh $(BUILD_DIR)
+	STAGE_FOLDERS="demod_part neiva_demod" STAGE_MAKE='$(COMPACT_MAKE)' scripts/release_stage_inputs.sh $(COMPACT_DIR)
+endif
+
+# FOOTPRINT
+# The grade's outline and signal pins against release 1.2's, each level's DEF against the ECO layout's final DEF
+# (scripts/footprint.py); FOOTPRINT_STAGE names the grade's stage.
+FOOTPRINT_STAGE ?= final
+ifeq ($(FLOW_VARIANT),)
+.PHONY: grade125-footprint grade125-footprint-fails
+grade125-footprint:
+	for level in demod_part neiva_demod; do \
+	  echo "read_db $(GRADE_DIR)/$$level/$(FOOTPRINT_STAGE).odb; write_def $(GRADE_DIR)/$$level/$(FOOTPRINT_STAGE).footprint.def" \
+	    | openroad -exit -no_init -threads 1 > $(GRADE_DIR)/$$level/footprint.log 2>&1 || exit 1; \
+	  python3 scripts/footprint.py compare $(GRADE_DIR)/$$level/$(FOOTPRINT_STAGE).footprint.def $(ECO_DIR)/$$level/final.def || exit 1; \
+	done
+
+# The compact partition's 62% outline must be refused.
+grade125-footprint-fails:
+	echo "read_db $(COMPACT_PART_DIR)/final.odb; write_def $(COMPACT_PART_DIR)/final.footprint.def" \
+	  | openroad -exit -no_init -threads 1 > $(COMPACT_PART_DIR)/footprint.log 2>&1
+	! python3 scripts/footprint.py compare $(COMPACT_PART_DIR)/final.footprint.def $(ECO_DIR)/demod_part/final.def \
+	  > $(COMPACT_PART_DIR)/footprint_fails.log
+	grep -E '^footprint: FAIL: [0-9]+ differences' $(COMPACT_PART_DIR)/footprint_fails.log
+endif

@@ -1,0 +1,112 @@
+Release 1.4: 125 MHz speed grade
+================================
+
+The grade is release 1.2's design laid out again with ``clk`` at 8.0 ns, on release 1.2's outline and pins. Its
+sources are release 1.2's as ``make eco-src`` gives them, copied to build/grade125/src, where the grade's own
+patches (patches/grade125) are applied. Its settings live in flow/grade125/LEVEL and constraints/grade125/LEVEL,
+which only the grade's stages read (``FLOW_VARIANT=grade125``, flow/grade125/run.tcl), and its layouts in
+build/grade125/LEVEL.
+
+Releases 1.2 and 1.3 unchanged
+------------------------------
+
+The grade's stages are the release's stage rules in a make of their own (flow/grade125.mk). The Makefile lists
+flow/VARIANT/LEVEL/pins.tcl and constraints/VARIANT/LEVEL/func.sdc among a stage's inputs only when a variant is
+set and the file exists, so neither the release's nor the compact derivative's stage inputs change.
+``make release-stage-inputs`` writes every stamp of both again from the working tree and compares it with the last
+build's. In the work tree it printed, after the grade's first files::
+
+    PASS: release stage inputs: 31 stamps unchanged
+
+Its compact half reported one changed stamp there, the compact partition's 7_groute, whose hook's comment was
+corrected in 94b0ad3 after that build folder was made; the fresh-clone build of 94b0ad3 is the one to compare with.
+
+Outline and pins
+----------------
+
+The grade's floorplans set release 1.2's die (1,885.44 x 1,387.26 um for the partition, 3,830.40 x 3,065.58 um for
+the top) and place every signal pin from a table written by ``scripts/footprint.py table`` from release 1.2's final
+DEF (flow/grade125/LEVEL/pins.tcl). ``make grade125-footprint FOOTPRINT_STAGE=5_place`` compares each level's DEF
+with release 1.2's::
+
+    footprint: PASS: die 1885.440 x 1387.260 um and 152 signal pins equal in build/grade125/demod_part/5_place.footprint.def and build/eco/demod_part/final.def
+    footprint: PASS: die 3830.400 x 3065.580 um and 190 signal pins equal in build/grade125/neiva_demod/5_place.footprint.def and build/eco/neiva_demod/final.def
+
+Given the compact partition's 62% outline, the comparison fails (``make grade125-footprint-fails``: 153
+differences).
+
+Placed trial
+------------
+
+``make grade125-trial`` placed both levels at 8.0 ns with release 1.2's sources and settings, copied into the
+grade's files, and release 1.2's constraints with only the core period and the bounds of one core period changed.
+Scan flops, clock gates, 5% OCV and 250 ps of setup uncertainty are in; the clock is ideal. The top was placed on
+the views of the placed partition. flow/grade125/trial.tcl times each placement at the slow corner after
+placement repair, one path an endpoint, and sorts the paths into groups by their start and end.
+
+The partition synthesized for 8.0 ns gave 852,993 um2 of cells after scan replacement, against release 1.2's
+852,349 um2, so its floorplan utilization on release 1.2's core is 52.0%.
+
+.. image:: img/grade125_trial_demod_part_place.png
+   :width: 600
+
+=====================  ==========  =======  ============  ====================================================================
+group                  worst (ns)  failing  within 0.7 ns  worst path
+=====================  ==========  =======  ============  ====================================================================
+``part_id``            -0.004      1        18            ``part_id[0]`` to ``u_buffer.ready_beat_q``
+lanes and multipliers  -0.202      5        88            ``peak_h`` through the multiplier bank's operand select to ``u_cmul.qq_q[0]``
+ACS and phase loop     +0.092      0        110           ``u_acs.metric`` (rotated metric) to ``u_acs.path_metric_q``
+other datapath         +0.088      0        5             ``u_freq.product_step_q`` to ``u_freq.mul_high_q``
+control                +0.468      0        2             ``u_ring.windows_q`` counter
+SRAM read              +0.514      0        0             ``u_smp_b.u_mem`` ``B_DOUT[0]`` to ``srch_a_i``
+ports                  +0.698      0        0             ``scan_in[0]`` to ``u_ro.bm_dout_q``
+=====================  ==========  =======  ============  ====================================================================
+
+"Within 0.7 ns" counts the endpoints whose slack is less than 0.7 ns above the level's worst (-0.202 ns at the
+partition, +0.086 ns at the top). Each register stage of the ACS and the phase loop, timed alone into its own
+registers:
+
+==================================  ==========  ==========================================================
+stage                               worst (ns)  worst path
+==================================  ==========  ==========================================================
+ACS recursion (metrics to metrics)  +0.162      ``u_acs.path_metric_q`` to ``u_acs.path_metric_q``
+ACS, any start                      +0.092      ``u_acs.metric`` to ``u_acs.path_metric_q``
+decision hold and best state        +0.386      ``u_acs.parity_q`` to ``u_acs.best_difference_q``
+phase loop error                    +0.120      ``u_acs.path_metric_q`` to ``u_phase_loop.error_q``
+phase loop filter                   +0.246      ``u_acs.select_valid_q`` to ``u_phase_loop.phase_q``
+phase loop table                    +1.676      ``u_phase_loop.phase_q`` to ``u_phase_loop.sine_digit_q``
+phase loop rotation                 +5.524      ``u_acs.metric`` to ``u_phase_loop.held_imag_q``
+==================================  ==========  ==========================================================
+
+The top placed at +0.086 ns after repair, and every path within 0.7 ns of that is a stream port path:
+
+.. image:: img/grade125_trial_neiva_demod_place.png
+   :width: 600
+
+=============  ==========  =======  ============  ===================================================
+group          worst (ns)  failing  within 0.7 ns  worst path
+=============  ==========  =======  ============  ===================================================
+stream ports   +0.086      0        206           ``s_axis_tvalid`` to ``cand_wdata`` (candidate queue write)
+control        +1.083      0        0             ``u_ring_node.nosync_q`` counter
+=============  ==========  =======  ============  ===================================================
+
+No path of the top's SRAM reads, partition hops or other groups came within 1.5 ns of the period.
+
+What the trial shows:
+
+- The multiplier bank's operand paths fail by 0.202 ns. The worst one runs from ``peak_h`` through the operand
+  select and the Booth product into ``u_cmul.qq_q``, 7.58 ns of data path, 1.0 ns of it in two chains of eight
+  ``sg13g2_buf_1`` that setup repair strung on a side branch. A pipeline stage between the operand select and the
+  product takes the select out of that cycle.
+- ``part_id`` fails by 0.004 ns through the sample-out tag comparison, a path that does not exist in the block,
+  since the top ties the strap to a constant.
+- The ACS recursion and the phase loop pass placed, at +0.092 to +0.246 ns. Release 1.2's partition lost 1.09 ns
+  from placement to global route before repair (+0.109 to -0.979 ns) and its later repairs won back only that
+  loss, so these 110 endpoints are the ones that routing will put below zero. They take the exactly equivalent
+  rewrites of the plan.
+- At the top the stream ports pass placed by 0.086 ns, with 206 endpoints within 0.7 ns of it. On release 1.2's
+  routed layouts ``s_axis_*`` input setup had +0.471 ns and ``m_axis_tready`` +0.389 ns at 8.695 ns
+  (doc/integration.rst), about -0.22 and -0.31 ns at 8.0 ns, so they take the output register slice and the late
+  select on the input.
+- The SRAM reads keep +0.514 ns placed with an ideal clock. Their margin after the tree depends on the SRAM clock
+  pins arriving no later than their DOUT registers.
