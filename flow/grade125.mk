@@ -76,6 +76,24 @@ $(BUILD_DIR)/%/trial.rpt: $(BUILD_DIR)/%/5_place.odb flow/grade125/trial.tcl flo
 	  || { tail -n 20 $(BUILD_DIR)/$*/trial.log; exit 1; }
 	grep -h '^trial:' $(BUILD_DIR)/$*/trial.log | tee $@
 
+# STATIC STRAP
+# Every partition's part_id pin tied at the top and no timed path through it, in both modes, on the final netlists.
+.PHONY: grade125-static-strap grade125-static-strap-fails
+STRAP_SESSION = BLOCK=neiva_demod PARTITION_VIEWS=$(PARTITION_VIEWS) $(STA) scripts/check_static_strap.tcl
+grade125-static-strap: $(BUILD_DIR)/neiva_demod/final.v $(BUILD_DIR)/demod_part/final.v scripts/check_static_strap.tcl
+	for mode in $(HANDOFF_MODES); do \
+	  MODE=$$mode $(STRAP_SESSION) > $(BUILD_DIR)/neiva_demod/static_strap_$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(BUILD_DIR)/neiva_demod/static_strap_$$mode.log || tail -n 5 $(BUILD_DIR)/neiva_demod/static_strap_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# With the first part_id bit of u_part0 driven from s_axis_tvalid, the check must fail on its driver and its paths.
+grade125-static-strap-fails: $(BUILD_DIR)/neiva_demod/final.v $(BUILD_DIR)/demod_part/final.v scripts/check_static_strap.tcl
+	sed '0,/\.part_id({[^,]*,/s//.part_id({s_axis_tvalid,/' $(BUILD_DIR)/neiva_demod/final.v > $(BUILD_DIR)/neiva_demod/strap_fails.v
+	! STRAP_TOP_NETLIST=$(BUILD_DIR)/neiva_demod/strap_fails.v $(STRAP_SESSION) > $(BUILD_DIR)/neiva_demod/static_strap_fails.log 2>&1
+	grep -E '^FAIL: static strap: u_part0/part_id\[1\] is driven by no cell' $(BUILD_DIR)/neiva_demod/static_strap_fails.log
+	grep -E '^FAIL: static strap: func: [0-9]+ paths through part_id, first s_axis_tvalid' $(BUILD_DIR)/neiva_demod/static_strap_fails.log
+
 # The constraints of each mode in the hand-off folder come from the grade's own.
 $(foreach level,demod_part neiva_demod,$(foreach mode,$(HANDOFF_MODES),\
   $(eval $(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc: constraints/grade125/$(level)/$(mode).sdc)))

@@ -42,6 +42,12 @@ set_input_delay {*}$core_reference -min 0.0 $scan_inputs
 set_output_delay {*}$core_reference -max 5.5 $scan_outputs
 set_output_delay {*}$core_reference -min 0.0 $scan_outputs
 
+# STRAP
+# The top ties part_id to a constant, so it starts no path into the core clock's registers. Timed as a live input 5.5 ns
+# after the clock, it set the compact partition's worst path, which the block does not have. make
+# grade125-static-strap shows every part_id pin tied and no timed path through it on the flat netlist of both levels.
+set_false_path -from [get_ports part_id*] -to [get_clocks clk]
+
 # RING CLOCK INTERFACE
 # Scan chain 7 holds the ring_clk flops, so its scan ports are timed with the ring.
 set ring_reference [at_mean_arrival ring_clk]

@@ -53,7 +53,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# The part_id strap is a constant in every mode, as in mode func.
+# The part_id strap is a constant in every mode, as in mode func, and starts no path into the core clock's registers.
+set_false_path -from [get_ports part_id*] -to [get_clocks clk]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports part_id*] -to [get_clocks ring_clk]
 
 # RESETS
