@@ -10,7 +10,8 @@ GRADE_SRC := $(GRADE_DIR)/src
 GRADE_PATCHES := $(sort $(wildcard patches/grade125/*.patch))
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) FLOW_VARIANT=grade125 \
   DESIGN_demod_part=designs/demod_part_grade125.json DESIGN_neiva_demod=designs/neiva_demod_grade125.json \
-  OPENROAD="flow/grade125/openroad.sh 4" OPENROAD_ROUTE="flow/grade125/openroad.sh 8" STA="flow/grade125/sta.sh 4"
+  OPENROAD="flow/grade125/openroad.sh 4" OPENROAD_ROUTE="flow/grade125/openroad.sh 8" STA="flow/grade125/sta.sh 4" \
+  SIZE_COMMAND="flow/grade125/size_rounds.sh 8" SIZE_FILES="flow/grade125/size_rounds.sh flow/grade125/size.tcl"
 GRADE_PART_DIR := $(GRADE_DIR)/demod_part
 GRADE_TOP_DIR := $(GRADE_DIR)/neiva_demod
 
@@ -93,6 +94,19 @@ grade125-static-strap-fails: $(BUILD_DIR)/neiva_demod/final.v $(BUILD_DIR)/demod
 	! STRAP_TOP_NETLIST=$(BUILD_DIR)/neiva_demod/strap_fails.v $(STRAP_SESSION) > $(BUILD_DIR)/neiva_demod/static_strap_fails.log 2>&1
 	grep -E '^FAIL: static strap: u_part0/part_id\[1\] is driven by no cell' $(BUILD_DIR)/neiva_demod/static_strap_fails.log
 	grep -E '^FAIL: static strap: func: [0-9]+ paths through part_id, first s_axis_tvalid' $(BUILD_DIR)/neiva_demod/static_strap_fails.log
+
+# CORRELATION
+# The flow's extraction and timing of a routed database, one corner a session with the constraints read on the
+# extracted wires, for comparison with sign-off's slack (flow/lib/correlate.tcl). CORRELATE_STAGE names the stage.
+CORRELATE_STAGE ?= final
+.PHONY: correlate-demod_part correlate-neiva_demod
+correlate-%: $(BUILD_DIR)/%/$(CORRELATE_STAGE).odb flow/lib/correlate.tcl
+	for corner in slow fast; do \
+	  BLOCK=$* CORRELATE_CORNER=$$corner CORRELATE_STAGE=$(CORRELATE_STAGE) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	    $(OPENROAD) flow/lib/correlate.tcl > $(BUILD_DIR)/$*/correlate_$$corner.log 2>&1 \
+	    || { tail -n 5 $(BUILD_DIR)/$*/correlate_$$corner.log; exit 1; }; \
+	  grep '^correlate:' $(BUILD_DIR)/$*/correlate_$$corner.log; \
+	done
 
 # The constraints of each mode in the hand-off folder come from the grade's own.
 $(foreach level,demod_part neiva_demod,$(foreach mode,$(HANDOFF_MODES),\

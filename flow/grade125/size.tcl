@@ -22,7 +22,6 @@ if {![string is integer -strict $round] || $round < 1 || $round > $size_rounds} 
 set source_stage [expr {$round == 1 ? "9_eco" : "10_size_[expr {$round - 1}]"}]
 load_stage $source_stage
 set ::clock_tree_built 1
-read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 if {[info exists clock_trunk_layers]} {
     set_routing_layers -clock $clock_trunk_layers
@@ -35,6 +34,10 @@ set block [ord::get_db_block]
 set size_setup_margin 0.15              ;# ns, covers the reroute that follows, as in the release
 
 extract_corners 10_size_$round
+# The port budgets start at the register nearest the mean clock arrival (at_mean_arrival), which is picked as the
+# SDC is read, so it is read on the extracted wires. Read before them on the compact partition, it picked a register
+# 0.146 ns later than sign-off's, and the part_id paths read that much less slack (flow/lib/correlate.tcl).
+read_constraints
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts [format "size: round %d, %s extracted, worst setup slack %.3f ns, hold slack %.3f ns" \
