@@ -50,25 +50,25 @@ The partition synthesized for 8.0 ns gave 852,993 um2 of cells after scan replac
 .. image:: img/grade125_trial_demod_part_place.png
    :width: 600
 
-=====================  ==========  =======  ============  ====================================================================
+=====================  ==========  =======  =============  =============================================================================
 group                  worst (ns)  failing  within 0.7 ns  worst path
-=====================  ==========  =======  ============  ====================================================================
-``part_id``            -0.004      1        18            ``part_id[0]`` to ``u_buffer.ready_beat_q``
-lanes and multipliers  -0.202      5        88            ``peak_h`` through the multiplier bank's operand select to ``u_cmul.qq_q[0]``
-ACS and phase loop     +0.092      0        110           ``u_acs.metric`` (rotated metric) to ``u_acs.path_metric_q``
-other datapath         +0.088      0        5             ``u_freq.product_step_q`` to ``u_freq.mul_high_q``
-control                +0.468      0        2             ``u_ring.windows_q`` counter
-SRAM read              +0.514      0        0             ``u_smp_b.u_mem`` ``B_DOUT[0]`` to ``srch_a_i``
-ports                  +0.698      0        0             ``scan_in[0]`` to ``u_ro.bm_dout_q``
-=====================  ==========  =======  ============  ====================================================================
+=====================  ==========  =======  =============  =============================================================================
+``part_id``            -0.004      1        18             ``part_id[0]`` to ``u_buffer.ready_beat_q``
+lanes and multipliers  -0.202      5        88             ``peak_h`` through the multiplier bank's operand select to ``u_cmul.qq_q[0]``
+ACS and phase loop     +0.092      0        110            ``u_acs.metric`` (rotated metric) to ``u_acs.path_metric_q``
+other datapath         +0.088      0        5              ``u_freq.product_step_q`` to ``u_freq.mul_high_q``
+control                +0.468      0        2              ``u_ring.windows_q`` counter
+SRAM read              +0.514      0        0              ``u_smp_b.u_mem`` ``B_DOUT[0]`` to ``srch_a_i``
+ports                  +0.698      0        0              ``scan_in[0]`` to ``u_ro.bm_dout_q``
+=====================  ==========  =======  =============  =============================================================================
 
 "Within 0.7 ns" counts the endpoints whose slack is less than 0.7 ns above the level's worst (-0.202 ns at the
 partition, +0.086 ns at the top). Each register stage of the ACS and the phase loop, timed alone into its own
 registers:
 
-==================================  ==========  ==========================================================
+==================================  ==========  =========================================================
 stage                               worst (ns)  worst path
-==================================  ==========  ==========================================================
+==================================  ==========  =========================================================
 ACS recursion (metrics to metrics)  +0.162      ``u_acs.path_metric_q`` to ``u_acs.path_metric_q``
 ACS, any start                      +0.092      ``u_acs.metric`` to ``u_acs.path_metric_q``
 decision hold and best state        +0.386      ``u_acs.parity_q`` to ``u_acs.best_difference_q``
@@ -76,19 +76,19 @@ phase loop error                    +0.120      ``u_acs.path_metric_q`` to ``u_p
 phase loop filter                   +0.246      ``u_acs.select_valid_q`` to ``u_phase_loop.phase_q``
 phase loop table                    +1.676      ``u_phase_loop.phase_q`` to ``u_phase_loop.sine_digit_q``
 phase loop rotation                 +5.524      ``u_acs.metric`` to ``u_phase_loop.held_imag_q``
-==================================  ==========  ==========================================================
+==================================  ==========  =========================================================
 
 The top placed at +0.086 ns after repair, and every path within 0.7 ns of that is a stream port path:
 
 .. image:: img/grade125_trial_neiva_demod_place.png
    :width: 600
 
-=============  ==========  =======  ============  ===================================================
-group          worst (ns)  failing  within 0.7 ns  worst path
-=============  ==========  =======  ============  ===================================================
-stream ports   +0.086      0        206           ``s_axis_tvalid`` to ``cand_wdata`` (candidate queue write)
-control        +1.083      0        0             ``u_ring_node.nosync_q`` counter
-=============  ==========  =======  ============  ===================================================
+============  ==========  =======  =============  ===========================================================
+group         worst (ns)  failing  within 0.7 ns  worst path
+============  ==========  =======  =============  ===========================================================
+stream ports  +0.086      0        206            ``s_axis_tvalid`` to ``cand_wdata`` (candidate queue write)
+control       +1.083      0        0              ``u_ring_node.nosync_q`` counter
+============  ==========  =======  =============  ===========================================================
 
 No path of the top's SRAM reads, partition hops or other groups came within 1.5 ns of the period.
 
@@ -110,3 +110,44 @@ What the trial shows:
   select on the input.
 - The SRAM reads keep +0.514 ns placed with an ideal clock. Their margin after the tree depends on the SRAM clock
   pins arriving no later than their DOUT registers.
+
+Flow and sign-off correlation
+-----------------------------
+
+On the compact partition the sizing stage's last extraction read -0.011 ns of setup slack where sign-off read
++0.135 ns on the same database (release 1.3's final.odb). We timed that one database in the flow's own sessions,
+changing one thing at a time, and compared the worst paths with sign-off's report.
+
+The parasitics were not the cause. Sign-off's typical SPEF has the same bytes as the flow's extraction apart from
+its date line, and its slow and fast files differ only in their capacitance unit (1.12 and 0.88 pF), which are the
+flow's own scale factors. The worst setup path was the same in both (``part_id[0]`` to
+``u_buffer.beat_count_q_sg13g2_dfrbpq_1_Q_8``) with the same data delays and capture clock. Only its launch
+differed. The port budgets start at the register nearest the mean clock arrival (``at_mean_arrival``), and that
+register is picked when the SDC is read. The sizing stage read the SDC before it extracted, so it picked
+``soft_data_sg13g2_dfrbpq_1_Q_17`` (3.1301 ns on the extracted wires), while sign-off, which reads its SPEF first,
+picked ``u_search.g_lane[2].u_lane.minus_q_sg13g2_dfrbpq_1_Q_8`` (2.9838 ns). The 0.146 ns between them is the
+whole gap. Only paths from and to the partition's ports move with it, so the hold slack of the fast corner, a
+register path, agreed from the start.
+
+======================================================================  ===============  ==============
+flow session on the compact partition's final.odb                       slow setup (ns)  fast hold (ns)
+======================================================================  ===============  ==============
+sign-off (report.json)                                                  +0.1348          +0.0832
+sizing stage as run: two corners, SDC read, then extraction scaled      -0.0114          +0.0832
+same, with sign-off's SPEF files                                        -0.0114          +0.0832
+same, SPEF read with ``-reduce``                                        -0.0114          +0.0832
+same, capacitance not scaled                                            +0.1175          +0.0711
+same, no derates                                                        +0.3943          +0.1520
+same, ideal clocks                                                      +0.2735          +0.1667
+one corner a session, SDC read after the SPEF (flow/lib/correlate.tcl)  +0.135           +0.083
+two corners, SDC read after the SPEF                                    +0.1346          +0.0832
+======================================================================  ===============  ==============
+
+Unscaled capacitance lands within 50 ps only because two errors cancel: with the right register and no scaling
+the slow setup reads +0.250 ns. flow/lib/correlate.tcl extracts and scales as the flow does, one corner a session,
+and reads the SDC on the extracted wires; its figures equal sign-off's within 1 ps at both corners (slow hold
++0.323 and fast setup +1.816 ns too). It fails with ``correlate: FAIL`` for a missing database or build folder and
+an unset or unknown corner. The grade's sizing stage (flow/grade125/size.tcl) now reads the SDC after its
+extraction. flow/lib/eco.tcl and flow/lib/size.tcl, release 1.2 stage inputs, still read it first, and so does
+the final timing report (flow/lib/report_timing.tcl), which also reads the nominal SPEF at every corner. In the
+grade, part_id no longer starts a timed path, and the other partition ports have over 0.6 ns of placed slack.
