@@ -306,6 +306,22 @@ Bursts leave in window order, the order of their first beats at ``s_axis``. A bu
 are in the soft FIFO, so from its first beat to its TLAST beat ``m_axis_tvalid`` stays 1. Windows without sync and
 framing-error windows produce nothing.
 
+125 MHz speed grade
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps every rule of the two stream ports given above. It differs from release 1.2 in these points:
+
+- ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` are driven from a two-entry register
+  slice at the east edge. Each beat reaches the port one cycle later than in release 1.2, so the TLAST beat of a
+  burst also leaves one cycle later, counted from its window's first beat at ``s_axis``. With ``m_axis_tready`` held
+  at 1, a burst still leaves one beat a cycle.
+- ``m_axis_tready`` is sampled only by the slice's read side, four registers. The rest of the output logic sees
+  only whether the slice has a free entry, taken from a register.
+- The record of a burst is released two cycles after its TLAST transfer (one cycle in release 1.2), so the next
+  burst can start one cycle later. ``BURSTS`` counts one cycle after the TLAST transfer.
+- ``s_axis_tready`` behaves exactly as in release 1.2, cycle for cycle. It is still driven from a register and
+  depends on ``s_axis_tvalid`` and ``s_axis_tlast`` only through that register. Window starts stay back to back.
+
 Sample chain
 ------------
 

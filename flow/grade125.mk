@@ -65,6 +65,18 @@ grade125-trial: grade125-src
 	+$(GRADE_MAKE) VIEW_STAGE=5_place place-neiva_demod $(GRADE_PART_DIR)/trial.rpt $(GRADE_TOP_DIR)/trial.rpt \
 	  $(GRADE_PART_DIR)/place.png $(GRADE_TOP_DIR)/place.png
 
+# STREAM INPUT EQUIVALENCE
+# The grade's stream-input patch is proved equivalent to release 1.2's top, and the proof must fail when the
+# dispatch register of the window's partition holds the wrong value.
+.PHONY: equiv-stream-in equiv-stream-in-fails
+equiv-stream-in: $(ECO_SRC)/applied
+	ECO_SRC=$(ECO_SRC) scripts/equiv_stream_in.sh
+
+equiv-stream-in-fails: $(ECO_SRC)/applied
+	! ECO_SRC=$(ECO_SRC) scripts/equiv_stream_in.sh dispatch 's/start_ready ? pick_q : window_part_q/start_ready ? pick_q : last_part_q/' \
+	  > $(BUILD_DIR)/equiv_stream_in_fails.log 2>&1
+	grep -E '^EQUIV FAIL: neiva_demod' $(BUILD_DIR)/equiv_stream_in_fails.log
+
 # Hand-off views of both levels in build/grade125/handoff/LEVEL.
 handoff-grade125: grade125
 	+$(GRADE_MAKE) handoff-demod_part handoff-neiva_demod
