@@ -7,7 +7,9 @@ closure decisions after the second pass three more (C-1 to C-3). A reading of th
 settings reload fix (B-1, found by the release 1.1 partition bench) gave six more (E-1 to E-6), whose status is
 that of the ECO layouts, signed off as release 1.2 (runs/r14_settings_eco.rst). A reading of the plan for the compact
 derivative of release 1.3 gave four more (D-1 to D-4), whose status is that of the compact layouts
-(runs/r15_compact.rst). Bench runs are named by their ``+test`` argument.
+(runs/r15_compact.rst). A reading of the plan for the 125 MHz speed grade of release 1.4 gave five more (G-1 to
+G-5), whose status is that of the grade's runs (runs/r16_grade125.rst). Bench runs are named by their ``+test``
+argument.
 The status column gives the state after the release 1.1 sign-off (runs/r13_release_1_1.rst), on the layouts of
 the release run (runs/r12_release.rst), with the top's bench at 15 of 15 items passed and the partition's own
 bench (tb/demod_part_tb.sv) at 14 of 14.
@@ -296,3 +298,50 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
      - met at the floorplan and placement of the compact top (``check-floorplan`` in the compact make): die
        3,527.04 x 2,823.66 um, aspect 1.249:1, channels 29.76 um west and centre, spine 290 um in both levels'
        compact settings (runs/r15_compact.rst)
+   * - G-1
+     - The ACS recursion, not the SRAM read, is the path nearest 8.0 ns: the first placement of release 1.2 read
+       -0.100 ns at 8.695 ns with the recursion and the lanes worst, and a partition admitted at -0.40 ns placed
+       would end near -0.45 ns, since release 1.2 went from +0.109 ns placed to -0.979 ns at global route and
+       signed off at +0.056 ns.
+     - high
+     - A placed trial at 8.0 ns times each recursion and phase-loop stage alone first; only exactly equivalent
+       rewrites of the ACS and the phase loop are allowed; the full flow starts only at non-negative placed slack
+       after placement repair; a target missed after three attempts stays open with its figure.
+     - ``make grade125-trial`` (flow/grade125/trial.tcl); the placed gate at both levels
+     - trial with release 1.2's sources: partition -0.202 ns (multiplier bank), ACS recursion alone +0.162 ns, ACS
+       and phase loop +0.092 to +0.246 ns; top +0.086 ns (stream ports)
+   * - G-2
+     - The stream-port fixes named by the plan are already in the measured design: ``m_axis_tready`` reaches only
+       local registers and has 3.756 ns from port to setup against 3.45 ns at 8.0 ns; on ``s_axis_*`` the failing
+       endpoints sit behind the window-start logic.
+     - high
+     - A two-entry register slice at the east edge, so that ``m_axis_tready`` reaches only the slice's read side;
+       the input decisions computed from registers for each value of ``s_axis_tvalid`` and ``s_axis_tlast`` and
+       selected last, with the TREADY look-ahead kept.
+     - ``make equiv-stream-in`` (and its failing case); the top bench's back-pressure and back-to-back runs; flat
+       timing of the stream ports at 8.0 ns
+     - input change proved equivalent to release 1.2's top (3,366 compare points, 109 registers); top bench 15 of
+       15 with the patches; ``m_axis_tready`` reaches 4 flops
+   * - G-3
+     - 125 MHz / 1,025 = 121,951 bursts/s misses the goal of 122,000, and the bench's own bound (1,026 cycles)
+       would pass it; a stream-in fix that registers the accepted beat first costs that cycle.
+     - high
+     - Window starts stay back to back through every change, the ``no_idle_between_windows`` assertion stays, and
+       the goal in the grade's limits judges the interval.
+     - ``+test=workload`` with sign-off's goals check on ``neiva_demod_grade125``
+     - top bench with the stream-port patches: 1,024 cycles a window (122,070 bursts/s at 125 MHz)
+   * - G-4
+     - The plan understated the room for added cells: at 53.5% of the 2,596,040 um2 core, less the SRAMs and
+       release 1.2's cells, 39,811 um2 is left, not 3% of the cells.
+     - low
+     - The plan states about 39,800 um2 at the floorplan.
+     - the floorplan check on the grade partition
+     - trial synthesis at 8.0 ns: 852,993 um2 of cells, 52.0% on release 1.2's core
+   * - G-5
+     - Grade patches in eco/ would change releases 1.2 and 1.3, since the Makefile applies every patch there and
+       release 1.3 is synthesized from that copy.
+     - low
+     - The grade's patches live in patches/grade125 and are applied after ``make eco-src`` to a copy in
+       build/grade125/src; its settings are read only under ``FLOW_VARIANT=grade125``.
+     - ``make release-stage-inputs``
+     - 31 of 31 release stamps unchanged after the grade's first files

@@ -132,6 +132,15 @@ Search and matched filter never run at once, so one bank of four complex multipl
 serves both the differential products and the de-rotation. Detection keeps its own rotation beside the ACS,
 because that rotation is inside the phase loop.
 
+In the 125 MHz speed grade the bank registers its selected operands before it forms the products, because the
+operand selects and a product do not fit one 8.0 ns cycle together. A result of the bank leaves three cycles after
+its operands are selected instead of two. The search lanes take their control one tag stage later (a tag pipeline
+of 10 stages), and the de-rotation aligns its valid and first flags over three stages, so every product,
+correlation and soft bit is the same as in release 1.2, only later. The passes of a search stream back to back,
+so the stage costs one cycle in each phase that uses the bank (the search, the frequency pass and the matched
+filter), three cycles a window. The stage adds 149 flops to the partition: 128 operand registers, 19 in the tag
+pipeline and 2 in the de-rotation.
+
 The NCOs use the phase accumulator and sine look-up table of *Realization of Direct Digital Synthesis Generators
 Based on FPGA and PSoC Integrated Circuits*, section II, with the table reduced to one quarter wave as in the
 quarter-wave storage scheme of *VHDL Implementation of High Performance Digital Up Converter Using Multi-DDS

@@ -80,6 +80,39 @@ equiv-stream-in-fails: $(ECO_SRC)/applied
 # Hand-off views of both levels in build/grade125/handoff/LEVEL.
 handoff-grade125: grade125
 	+$(GRADE_MAKE) handoff-demod_part handoff-neiva_demod
+
+# Tables of the integration notes from the grade layouts' flat timing.
+.PHONY: grade125-integration-timing
+grade125-integration-timing:
+	+$(GRADE_MAKE) integration-timing-grade125
+
+# The project's own checks on the grade layouts, with the static strap check and the stream-input proof.
+.PHONY: grade125-own-checks
+grade125-own-checks: handoff-grade125
+	+$(GRADE_MAKE) -k $(OWN_CHECKS) grade125-static-strap
+	$(MAKE) --no-print-directory equiv-stream-in
+
+# SIGN-OFF
+# The grade's layouts from the committed sources, the sign-off tool on each level, then the own checks, as make
+# signoff does for release 1.2: the partition's sign-off runs while the top is built, and the top's waits for it,
+# since its levels check reads the partition's verdict.
+.PHONY: signoff-grade125 signoff-grade125-parts signoff-demod_part_grade125 signoff-neiva_demod_grade125
+.PHONY: signoff-grade125-own-checks
+signoff-grade125:
+	$(call signoff_parts,signoff-grade125-parts,demod_part_grade125 neiva_demod_grade125 grade125-own-checks)
+
+signoff-grade125-parts: signoff-demod_part_grade125 signoff-neiva_demod_grade125 signoff-grade125-own-checks
+
+signoff-demod_part_grade125: grade125-demod_part
+	signoff run signoff/demod_part_grade125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/demod_part_grade125; \
+	  echo $$? > $(SIGNOFF_OUT)/demod_part_grade125.status
+
+signoff-neiva_demod_grade125: grade125-neiva_demod signoff-demod_part_grade125
+	signoff run signoff/neiva_demod_grade125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/neiva_demod_grade125; \
+	  echo $$? > $(SIGNOFF_OUT)/neiva_demod_grade125.status
+
+signoff-grade125-own-checks: handoff-grade125
+	$(MAKE) --no-print-directory grade125-own-checks; echo $$? > $(SIGNOFF_OUT)/grade125-own-checks.status
 endif
 
 # In the inner make only.
@@ -119,6 +152,12 @@ correlate-%: $(BUILD_DIR)/%/$(CORRELATE_STAGE).odb flow/lib/correlate.tcl
 	    || { tail -n 5 $(BUILD_DIR)/$*/correlate_$$corner.log; exit 1; }; \
 	  grep '^correlate:' $(BUILD_DIR)/$*/correlate_$$corner.log; \
 	done
+
+# The integration notes' clock, port and tolerance tables of the grade layouts, from their flat timing run.
+.PHONY: integration-timing-grade125
+integration-timing-grade125: scripts/flat_excerpt.py
+	$(FLAT_EXCERPT) $(FLAT_DIR) --layouts "grade layouts (runs/r16_grade125.rst)" --make-target grade125-integration-timing \
+	  --integration-table doc/integration_timing_grade125.inc
 
 # The constraints of each mode in the hand-off folder come from the grade's own.
 $(foreach level,demod_part neiva_demod,$(foreach mode,$(HANDOFF_MODES),\
