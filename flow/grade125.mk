@@ -65,6 +65,20 @@ grade125-trial: grade125-src
 	+$(GRADE_MAKE) VIEW_STAGE=5_place place-neiva_demod $(GRADE_PART_DIR)/trial.rpt $(GRADE_TOP_DIR)/trial.rpt \
 	  $(GRADE_PART_DIR)/place.png $(GRADE_TOP_DIR)/place.png
 
+# RTL EQUIVALENCE
+# The modules that the grade rewrites for speed against release 1.2's, with the patched copy's other modules
+# around both. A tie that takes the +1 predecessor must fail.
+GRADE_EQUIV_MODULES := viterbi_acs phase_loop
+.PHONY: grade125-equiv-rtl grade125-equiv-rtl-fails
+grade125-equiv-rtl: grade125-src
+	for module in $(GRADE_EQUIV_MODULES); do CURRENT_DIR=$(GRADE_SRC)/rtl scripts/equiv_rtl.sh $(ECO_SRC)/rtl $$module || exit 1; done
+
+grade125-equiv-rtl-fails: grade125-src
+	! CURRENT_DIR=$(GRADE_SRC)/rtl scripts/equiv_rtl.sh $(ECO_SRC)/rtl viterbi_acs \
+	  's/assign decision\[state\] = !difference\[13\] \&\& !difference_zero;/assign decision[state] = !difference[13];/' \
+	  > $(GRADE_DIR)/equiv_rtl_fails.log 2>&1
+	grep -E '^EQUIV FAIL: viterbi_acs' $(GRADE_DIR)/equiv_rtl_fails.log
+
 # STREAM INPUT EQUIVALENCE
 # The grade's stream-input patch is proved equivalent to release 1.2's top, and the proof must fail when the
 # dispatch register of the window's partition holds the wrong value.
@@ -90,7 +104,7 @@ grade125-integration-timing:
 .PHONY: grade125-own-checks
 grade125-own-checks: handoff-grade125
 	+$(GRADE_MAKE) -k $(OWN_CHECKS) grade125-static-strap
-	$(MAKE) --no-print-directory equiv-stream-in
+	$(MAKE) --no-print-directory equiv-stream-in grade125-equiv-rtl
 
 # SIGN-OFF
 # The grade's layouts from the committed sources, the sign-off tool on each level, then the own checks, as make
@@ -145,7 +159,7 @@ grade125-static-strap-fails: $(BUILD_DIR)/neiva_demod/final.v $(BUILD_DIR)/demod
 # extracted wires, for comparison with sign-off's slack (flow/lib/correlate.tcl). CORRELATE_STAGE names the stage.
 CORRELATE_STAGE ?= final
 .PHONY: correlate-demod_part correlate-neiva_demod
-correlate-%: $(BUILD_DIR)/%/$(CORRELATE_STAGE).odb flow/lib/correlate.tcl
+correlate-demod_part correlate-neiva_demod: correlate-%: $(BUILD_DIR)/%/$(CORRELATE_STAGE).odb flow/lib/correlate.tcl
 	for corner in slow fast; do \
 	  BLOCK=$* CORRELATE_CORNER=$$corner CORRELATE_STAGE=$(CORRELATE_STAGE) PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	    $(OPENROAD) flow/lib/correlate.tcl > $(BUILD_DIR)/$*/correlate_$$corner.log 2>&1 \

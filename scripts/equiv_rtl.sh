@@ -1,29 +1,30 @@
 #!/bin/bash
 # Proves an RTL module equivalent to its frozen copy (Yosys equiv_make, equiv_simple, equiv_induct).
 # Usage: scripts/equiv_rtl.sh FROZEN_DIR MODULE [SED_SCRIPT]; FROZEN_DIR holds MODULE.sv as frozen, and SED_SCRIPT
-# changes the current copy before the proof.
+# changes the current copy before the proof. CURRENT_DIR (default rtl) holds the current copy and the other modules.
 set -euo pipefail
 
 frozen_dir=$1
 module=$2
 mutation=${3:-}
+current_dir=${CURRENT_DIR:-rtl}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 [ -f "$frozen_dir/$module.sv" ] || { echo "EQUIV FAIL: no frozen copy $frozen_dir/$module.sv"; exit 1; }
 sed -E "s/^module $module\b/module ${module}_frozen/" "$frozen_dir/$module.sv" > "$work/frozen.sv"
-cp "rtl/$module.sv" "$work/current.sv"
+cp "$current_dir/$module.sv" "$work/current.sv"
 if [ -n "$mutation" ]; then
   sed -i -e "$mutation" "$work/current.sv"
-  if cmp -s "rtl/$module.sv" "$work/current.sv"; then
+  if cmp -s "$current_dir/$module.sv" "$work/current.sv"; then
     echo "EQUIV ERROR: the mutation changed nothing in $module" >&2
     exit 2
   fi
 fi
 
 others=()
-for file in rtl/*.sv; do
-  [ "$file" = "rtl/$module.sv" ] || others+=("$file")
+for file in "$current_dir"/*.sv; do
+  [ "$file" = "$current_dir/$module.sv" ] || others+=("$file")
 done
 
 files="${others[*]} $work/frozen.sv $work/current.sv"
