@@ -151,3 +151,69 @@ an unset or unknown corner. The grade's sizing stage (flow/grade125/size.tcl) no
 extraction. flow/lib/eco.tcl and flow/lib/size.tcl, release 1.2 stage inputs, still read it first, and so does
 the final timing report (flow/lib/report_timing.tcl), which also reads the nominal SPEF at every corner. In the
 grade, part_id no longer starts a timed path, and the other partition ports have over 0.6 ns of placed slack.
+
+RTL changes
+-----------
+
+The patch series in patches/grade125 is applied in order to a copy of release 1.2's sources. Each patch answers a
+group of the trial or of the routed trial below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - patch
+     - change
+     - called for by
+   * - 0001
+     - ACS: decision from the carry-save rows of the difference, zero test beside the final adder, no negated metric, both parity classes compared
+     - ACS and phase loop, 110 endpoints within 0.7 ns
+   * - 0002
+     - phase loop: the loop filter as one five-term sum
+     - phase loop filter +0.246 ns, error +0.120 ns
+   * - 0003
+     - stream input: decisions computed for each value of ``s_axis_tvalid`` and ``s_axis_tlast`` and selected last
+     - top stream ports, 206 endpoints within 0.7 ns
+   * - 0004
+     - stream output: two-entry register slice
+     - ``m_axis_tready`` (release 1.2: +0.389 ns at 8.695 ns)
+   * - 0005
+     - multiplier bank: selected operands registered before the products (149 flops)
+     - ``peak_h`` to ``u_cmul.qq_q``, -0.202 ns
+
+0001 and 0002 are exactly equivalent rewrites. ``make grade125-equiv-rtl`` proves ``viterbi_acs`` (1,987 compare
+points) and ``phase_loop`` (739) equal to release 1.2's modules with Yosys, and fails when the tie takes the +1
+predecessor. 0003 keeps every register and next-state function, and ``make equiv-stream-in`` proves the patched
+top equal to release 1.2's with the partitions, SRAMs and clock gate as black boxes (3,366 compare points, 109
+registers each), and fails with a wrong dispatch register. 0004 adds one cycle of output latency and releases a
+burst's record two cycles after its TLAST transfer (doc/interface.rst). 0005 makes a bank result leave three
+cycles after its operands are selected, three cycles a window (doc/specification.rst).
+
+Standalone timing of the changed modules (Yosys at ``abc -D 8000`` with the slow Liberty, OpenSTA at 8.0 ns, no
+wires, after a fanout repair; data arrival in ns) before and after:
+
+============================  ======  =====
+stage                         before  after
+============================  ======  =====
+ACS recursion                 4.771   4.490
+decision hold and best state  4.430   3.659
+phase loop error              4.551   3.782
+loop filter                   4.825   4.349
+``peak_h`` to bank products   6.804   4.393
+============================  ======  =====
+
+At the top, ``s_axis_tvalid`` reaches the TREADY register through 3 levels of logic instead of 7 and the queue
+count through 5 instead of 12, and ``m_axis_tready`` reaches 4 flops instead of 67. The benches with the patches:
+
+=================================  ============  ======================  ===============
+run                                partition     top                     window interval
+=================================  ============  ======================  ===============
+release 1.2                        3,714 cycles  3,857 cycles            1,024
+0001 and 0002 (partition bench)    14 of 14      n/a                     n/a
+0003 and 0004 (top bench)          n/a           15 of 15, 3,858 cycles  1,024
+0005 (partition bench, top bench)  14 of 14      15 of 15, 3,860 cycles  1,024
+0001 to 0005                       14 of 14      15 of 15, 3,861 cycles  1,024
+=================================  ============  ======================  ===============
+
+Cell area added before placement: about 2,800 um2 by 0001 and 0002, 9,500 um2 by 0005 (at the scan flop's 63.5
+um2), and 6,100 um2 at the top by 0004.
