@@ -217,3 +217,64 @@ release 1.2                        3,714 cycles  3,857 cycles            1,024
 
 Cell area added before placement: about 2,800 um2 by 0001 and 0002, 9,500 um2 by 0005 (at the scan flop's 63.5
 um2), and 6,100 um2 at the top by 0004.
+
+Placed gate
+-----------
+
+``make grade125-trial`` with patches 0001 to 0005 and the static ``part_id`` placed both levels again. After
+placement repair the partition reads +0.020 ns and the top +0.394 ns at the slow corner, so the gate is met at
+both levels and the full flow started.
+
+.. image:: img/grade125_gate_demod_part_place.png
+   :width: 600
+
+==============================  ========================  =====================
+group or stage                  trial, release 1.2's RTL  with 0001 to 0005
+==============================  ========================  =====================
+partition worst                 -0.202                    +0.020
+lanes and multipliers           -0.202 (bank)             +0.020 (lane product)
+ACS and phase loop              +0.092                    +0.088 (rotation)
+ACS recursion                   +0.162                    +0.406
+ACS, any start                  +0.092                    +0.341
+decision hold and best state    +0.386                    +1.284
+phase loop error                +0.120                    +1.240
+phase loop filter               +0.246                    +1.072
+phase loop table                +1.676                    +1.960
+SRAM read                       +0.514                    +0.514
+``part_id``                     -0.004                    no path
+top worst                       +0.086                    +0.394
+top stream ports within 0.7 ns  206 endpoints             49 endpoints
+==============================  ========================  =====================
+
+The partition's floorplan utilization rose from 52.0% to 52.5% (864,943 um2 of cells). The worst partition path
+is now a lane product, ``prod_q`` (the bank's output register) through the lane's operand select into
+``u_search.g_lane[0].u_lane.qq_q``, with 53 endpoints within 0.7 ns, and the next is the phase loop's rotation,
+``sine_digit_q`` into ``rotated_imag``. Neither was changed by 0001 to 0005.
+
+Routed trial
+------------
+
+Before the patches were ready, the partition with release 1.2's RTL and the static ``part_id`` ran on through
+the tree, global and detailed routing and the ECO stage, with the grade's settings (the compact derivative's gated
+branch balance among them). Global routing read -0.782 ns before its repair and -0.030 ns after it, with only
+``peak_h`` to the bank products failing. After detailed routing the ECO stage's extraction read -0.551 ns, and its
+repair, with 114 chained rebuffer cells removed and 329 cells added, ended at -0.101 ns setup and +0.071 ns hold.
+flow/grade125/trial.tcl on that database with the extracted parasitics (``TRIAL_SPEF``, the slow SPEF of
+flow/lib/correlate.tcl):
+
+=====================  ==========  =======  ================================================
+group or stage         worst (ns)  failing  worst path
+=====================  ==========  =======  ================================================
+lanes and multipliers  -0.101      2        ``prod_q`` to ``u_search.g_lane[1].u_lane.qq_q``
+ACS and phase loop     +0.105      0        ``u_acs.metric`` to ``u_acs.path_metric_q``
+ports                  +0.183      0        ``scan_in[0]`` to ``u_ro.bm_dout_q``
+SRAM read              +0.269      0        ``u_smp_a.u_mem`` ``B_DOUT[18]`` to its register
+ACS recursion          +0.513      0
+phase loop rotation    +0.535      0
+phase loop filter      +0.507      0
+phase loop error       +0.617      0
+=====================  ==========  =======  ================================================
+
+So on the routed layout the lane products, which 0005 leaves as they are, are the paths that fail, with 87
+endpoints within 0.7 ns of the worst. The SRAM reads keep +0.269 ns, the figure the plan derived. The lanes take
+a pipeline stage of their own (0006).

@@ -5,9 +5,16 @@ source flow/lib/common.tcl
 set stage $::env(STAGE)
 source flow/$block/clock.tcl
 load_stage $stage {slow}
+# A routed stage may be read with its extracted parasitics (TRIAL_SPEF), after which the SDC is read, since the
+# port budgets' reference register is picked as it is read.
+if {[info exists ::env(TRIAL_SPEF)]} {
+    set ::clock_tree_built 1
+    read_spef $::env(TRIAL_SPEF)
+} else {
+    set_wire_parasitics
+    estimate_parasitics -placement
+}
 read_constraints
-set_wire_parasitics
-estimate_parasitics -placement
 
 # GROUPS
 # A path belongs to the first group whose rule matches its start or end pin; a name without a slash is a port.
@@ -112,7 +119,8 @@ if {$block eq "demod_part"} {
     worst_into "ACS recursion" $metrics $metrics
     worst_into "ACS, any start" "" $metrics
     worst_into "decision hold and best state" "" {u_acs.decision_hold_q* u_acs.best_q* u_acs.best_difference_q*}
-    worst_into "phase loop rotation" "" {u_acs.u_phase_loop.held_real_q* u_acs.u_phase_loop.held_imag_q*}
+    worst_into "phase loop rotation" "" {u_acs.metric* u_acs.rotated_real* u_acs.rotated_imag*}
+    worst_into "phase loop held metrics" "" {u_acs.u_phase_loop.held_real_q* u_acs.u_phase_loop.held_imag_q*}
     worst_into "phase loop error" "" {u_acs.u_phase_loop.error_q* u_acs.u_phase_loop.error_valid_q*}
     worst_into "phase loop filter" "" {u_acs.u_phase_loop.integral_q* u_acs.u_phase_loop.phase_q*}
     worst_into "phase loop table" "" {u_acs.u_phase_loop.cosine_digit_q* u_acs.u_phase_loop.sine_digit_q*}
