@@ -134,12 +134,20 @@ because that rotation is inside the phase loop.
 
 In the 125 MHz speed grade the bank registers its selected operands before it forms the products, because the
 operand selects and a product do not fit one 8.0 ns cycle together. A result of the bank leaves three cycles after
-its operands are selected instead of two. The search lanes take their control one tag stage later (a tag pipeline
-of 10 stages), and the de-rotation aligns its valid and first flags over three stages, so every product,
-correlation and soft bit is the same as in release 1.2, only later. The passes of a search stream back to back,
-so the stage costs one cycle in each phase that uses the bank (the search, the frequency pass and the matched
-filter), three cycles a window. The stage adds 149 flops to the partition: 128 operand registers, 19 in the tag
-pipeline and 2 in the de-rotation.
+its operands are selected instead of two. The search lanes take their control one tag stage later, and the
+de-rotation aligns its valid and first flags over three stages, so every product, correlation and soft bit is the
+same as in release 1.2, only later. The passes of a search stream back to back, so the stage costs one cycle in
+each phase that uses the bank (the search, the frequency pass and the matched filter), three cycles a window. The
+stage adds 149 flops to the partition: 128 operand registers, 19 in the tag pipeline and 2 in the de-rotation.
+
+Each search lane of the grade also registers the bank product that it selects (``d_i_q`` and ``d_q_q``) before its
+own multipliers, because the product select and a lane multiply do not fit one 8.0 ns cycle together. The register
+takes the lanes' gated clock, so the multiply starts and ends on one clock branch. The lanes take their control one
+tag stage later again (a tag pipeline of 11 stages, 9 in release 1.2). The stage costs one cycle in the search and
+one in the frequency pass, two cycles a window. At LANES 5 it adds 89 flops, 16 operand registers in each lane and
+19 in the tag pipeline, less the 10 reference-select registers that it replaces. Lanes 0 and 4 select the same
+product, and each keeps its own register (a keep attribute), so that one register never drives the multipliers of
+both lanes.
 
 The NCOs use the phase accumulator and sine look-up table of *Realization of Direct Digital Synthesis Generators
 Based on FPGA and PSoC Integrated Circuits*, section II, with the table reduced to one quarter wave as in the

@@ -131,6 +131,10 @@ endif
 
 # In the inner make only.
 ifeq ($(FLOW_VARIANT),grade125)
+# Each search lane keeps its own operand register for the product it selects, 16 flops for each of LANES = 5, in
+# place of release 1.2's reference-select register.
+KEPT_REGISTERS := 'u_search\.g_lane\[[0-9]+\]\.d_[iq]_q' 80
+
 $(BUILD_DIR)/%/trial.rpt: $(BUILD_DIR)/%/5_place.odb flow/grade125/trial.tcl flow/lib/common.tcl
 	BLOCK=$* STAGE=5_place PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/grade125/trial.tcl > $(BUILD_DIR)/$*/trial.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/$*/trial.log; exit 1; }
