@@ -180,6 +180,10 @@ group of the trial or of the routed trial below.
    * - 0005
      - multiplier bank: selected operands registered before the products (149 flops)
      - ``peak_h`` to ``u_cmul.qq_q``, -0.202 ns
+   * - 0006
+     - search lanes: the selected bank product registered before each lane's multipliers, on the lanes' gated clock
+       (89 flops net)
+     - routed trial: ``prod_q`` to ``u_search.g_lane[1].u_lane.qq_q``, -0.101 ns
 
 0001 and 0002 are exactly equivalent rewrites. ``make grade125-equiv-rtl`` proves ``viterbi_acs`` (1,987 compare
 points) and ``phase_loop`` (739) equal to release 1.2's modules with Yosys, and fails when the tie takes the +1
@@ -187,7 +191,12 @@ predecessor. 0003 keeps every register and next-state function, and ``make equiv
 top equal to release 1.2's with the partitions, SRAMs and clock gate as black boxes (3,366 compare points, 109
 registers each), and fails with a wrong dispatch register. 0004 adds one cycle of output latency and releases a
 burst's record two cycles after its TLAST transfer (doc/interface.rst). 0005 makes a bank result leave three
-cycles after its operands are selected, three cycles a window (doc/specification.rst).
+cycles after its operands are selected, three cycles a window, and 0006 two more (doc/specification.rst). 0005
+was compared with release 1.2's bank behind one input register over 1,000,000 random cycles with extreme operands
+(0 mismatches, and over 2 million against a wrong reference); 0006 ran in lockstep with the search of 0005 over
+132 random trials (peak, magnitude, sync flag and the eight frequency-pass correlations equal, one and two cycles
+later), and a select one stage early failed. Neither has a formal proof: a Yosys proof of 0005 ran 30 minutes
+without an answer and was stopped.
 
 Standalone timing of the changed modules (Yosys at ``abc -D 8000`` with the slow Liberty, OpenSTA at 8.0 ns, no
 wires, after a fanout repair; data arrival in ns) before and after:
@@ -213,10 +222,13 @@ release 1.2                        3,714 cycles  3,857 cycles            1,024
 0003 and 0004 (top bench)          n/a           15 of 15, 3,858 cycles  1,024
 0005 (partition bench, top bench)  14 of 14      15 of 15, 3,860 cycles  1,024
 0001 to 0005                       14 of 14      15 of 15, 3,861 cycles  1,024
+0001 to 0006                       14 of 14      15 of 15, 3,863 cycles  1,024
 =================================  ============  ======================  ===============
 
-Cell area added before placement: about 2,800 um2 by 0001 and 0002, 9,500 um2 by 0005 (at the scan flop's 63.5
-um2), and 6,100 um2 at the top by 0004.
+Cell area added before placement: about 2,800 um2 by 0001 and 0002, 9,500 um2 by 0005 and 5,100 to 5,400 um2 by
+0006 (at the scan flop's 63.5 um2), and 6,100 um2 at the top by 0004. In standalone timing of the search with the
+bank, the worst lane product path goes from +1.792 to +3.075 ns of slack with 0006, and the lanes' accumulators
+(+2.431 ns, unchanged) become their worst.
 
 Placed gate
 -----------
