@@ -234,34 +234,37 @@ Placed gate
 -----------
 
 ``make grade125-trial`` with patches 0001 to 0005 and the static ``part_id`` placed both levels again. After
-placement repair the partition reads +0.020 ns and the top +0.394 ns at the slow corner, so the gate is met at
-both levels and the full flow started.
+placement repair the partition read +0.020 ns and the top +0.394 ns at the slow corner, so the gate was met at
+both levels. The routed trial below then showed the lane products failing after routing, and with 0006 the
+partition was placed once more, at +0.132 ns, before its full flow started. The top's RTL did not change after
+0004, so its gate stands at +0.394 ns.
 
 .. image:: img/grade125_gate_demod_part_place.png
    :width: 600
 
-==============================  ========================  =====================
-group or stage                  trial, release 1.2's RTL  with 0001 to 0005
-==============================  ========================  =====================
-partition worst                 -0.202                    +0.020
-lanes and multipliers           -0.202 (bank)             +0.020 (lane product)
-ACS and phase loop              +0.092                    +0.088 (rotation)
-ACS recursion                   +0.162                    +0.406
-ACS, any start                  +0.092                    +0.341
-decision hold and best state    +0.386                    +1.284
-phase loop error                +0.120                    +1.240
-phase loop filter               +0.246                    +1.072
-phase loop table                +1.676                    +1.960
-SRAM read                       +0.514                    +0.514
-``part_id``                     -0.004                    no path
-top worst                       +0.086                    +0.394
-top stream ports within 0.7 ns  206 endpoints             49 endpoints
-==============================  ========================  =====================
+==============================  ========================  =================  =================
+group or stage                  trial, release 1.2's RTL  with 0001 to 0005  with 0001 to 0006
+==============================  ========================  =================  =================
+partition worst                 -0.202                    +0.020             +0.132
+lanes and multipliers           -0.202 (bank)             +0.020 (lane)      +0.490 (lane)
+ACS and phase loop              +0.092                    +0.088 (rotation)  +0.189 (rotation)
+ACS recursion                   +0.162                    +0.406             +0.265
+decision hold and best state    +0.386                    +1.284             +0.512
+phase loop error                +0.120                    +1.240             +0.892
+phase loop filter               +0.246                    +1.072             +0.828
+phase loop table                +1.676                    +1.960             +1.491
+other datapath                  +0.088                    +0.267             +0.132
+SRAM read                       +0.514                    +0.514             +0.514
+``part_id``                     -0.004                    no path            no path
+top worst                       +0.086                    +0.394             n/a
+top stream ports within 0.7 ns  206 endpoints             49 endpoints       n/a
+==============================  ========================  =================  =================
 
-The partition's floorplan utilization rose from 52.0% to 52.5% (864,943 um2 of cells). The worst partition path
-is now a lane product, ``prod_q`` (the bank's output register) through the lane's operand select into
-``u_search.g_lane[0].u_lane.qq_q``, with 53 endpoints within 0.7 ns, and the next is the phase loop's rotation,
-``sine_digit_q`` into ``rotated_imag``. Neither was changed by 0001 to 0005.
+With 0006 the partition's floorplan utilization is 52.7% (870,976 um2 of cells, 18,627 um2 more than release 1.2's
+852,349 um2, within the 39,800 um2 of room). The placed figures move by a few tenths from run to run, since the
+placer's timing-driven passes and repair differ with the netlist (the ACS recursion read +0.406 and then +0.265
+ns with the same ACS RTL). The nearest paths with 0006 are the phase loop's rotation (``cosine_digit_q`` into
+``rotated_imag``) and the frequency pass's input (``pol_inv`` into ``u_freq.x_q``).
 
 Routed trial
 ------------
