@@ -19,21 +19,23 @@ model-check:
 # failed stage is not run again behind it.
 CI_TOP_JOBS := 7
 CI_LANE_JOBS := 4
-CI_TOP_PARTS := top-bench
+CI_TOP_PARTS := top-bench grade-top-bench
 CI_BENCH_PARTS := partition-bench eco-bench-partition eco-bench-top compact-design-partition compact-design-top \
-  settings-proof rtl-equiv model
-CI_FLOW_PARTS := release-synth compact-synth release-place compact-place release-early-partition \
-  compact-early-partition release-checks release-views compact-checks compact-views release-early-top compact-early-top
+  settings-proof rtl-equiv model grade-partition-bench
+CI_FLOW_PARTS := release-synth compact-synth grade-synth release-place compact-place grade-place \
+  release-early-partition compact-early-partition grade-early-partition release-checks release-views compact-checks \
+  compact-views grade-checks grade-views release-early-top compact-early-top grade-early-top
 CI_LANE = $(MAKE) --no-print-directory PLACE_EFFORT=ci VIEW_STAGE=5_place
 
 ci:
 	rm -rf $(CI_LOGS)
 	scripts/ci_parts.sh run $(CI_LOGS) eco-src $(MAKE) --no-print-directory eco-src
+	scripts/ci_parts.sh run $(CI_LOGS) grade-src $(MAKE) --no-print-directory grade125-src
 	$(CI_LANE) $(addprefix ci-part-,$(CI_TOP_PARTS)) & \
 	$(CI_LANE) -j $(CI_LANE_JOBS) $(addprefix ci-part-,$(CI_BENCH_PARTS)) & \
 	$(CI_LANE) -j $(CI_LANE_JOBS) $(addprefix ci-part-,$(CI_FLOW_PARTS)) & \
 	wait
-	scripts/ci_parts.sh report $(CI_LOGS) eco-src $(CI_TOP_PARTS) $(CI_BENCH_PARTS) $(CI_FLOW_PARTS)
+	scripts/ci_parts.sh report $(CI_LOGS) eco-src grade-src $(CI_TOP_PARTS) $(CI_BENCH_PARTS) $(CI_FLOW_PARTS)
 
 .PHONY: $(addprefix ci-part-,$(CI_TOP_PARTS) $(CI_BENCH_PARTS) $(CI_FLOW_PARTS))
 
@@ -126,3 +128,41 @@ ci-part-compact-early-partition: | ci-part-release-place ci-part-compact-place
 ci-part-compact-early-top: | ci-part-compact-views
 	@$(CI_PART) signoff run signoff/neiva_demod_compact.toml --early $(COMPACT_TOP_DIR)/1_synth.v -j 1 \
 	  --out $(CI_OUT)/neiva_demod_compact.early
+
+# RELEASE 1.4
+# The speed grade's benches, coverage and mutants on its patched sources, its partition placed at CI effort with
+# the floorplan check, and the early runs of both grade levels, the top's with the views of the grade partition's
+# placement.
+CI_GRADE_MAKE = $(GRADE_MAKE) -o $(GRADE_PART_DIR)/1_synth.v -o $(GRADE_TOP_DIR)/1_synth.v
+CI_GRADE_PLACE_SESSION := flow/grade125/openroad.sh 2
+CI_GRADE_SESSION := flow/grade125/openroad.sh 1
+
+ci-part-grade-top-bench: | ci-part-top-bench
+	@$(CI_PART) signoff run signoff/neiva_demod_grade125.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_JOBS) \
+	  --out $(CI_OUT)/neiva_demod_grade125.ci
+
+ci-part-grade-partition-bench: | ci-part-model
+	@$(CI_PART) signoff run signoff/demod_part_grade125.toml --only lock,design,bench,coverage,mutants -j $(CI_LANE_JOBS) \
+	  --out $(CI_OUT)/demod_part_grade125.ci
+
+ci-part-grade-synth:
+	@$(CI_PART) $(GRADE_MAKE) $(GRADE_PART_DIR)/1_synth.v $(GRADE_TOP_DIR)/1_synth.v
+
+ci-part-grade-place: | ci-part-grade-synth
+	@$(CI_PART) $(CI_GRADE_MAKE) OPENROAD="$(CI_GRADE_PLACE_SESSION)" place-demod_part
+
+ci-part-grade-checks: | ci-part-release-place ci-part-compact-place ci-part-grade-place
+	@$(CI_PART) $(CI_GRADE_MAKE) -o $(GRADE_PART_DIR)/5_place.odb OPENROAD="$(CI_GRADE_SESSION)" \
+	  check-floorplan LEVELS=demod_part
+
+ci-part-grade-views: | ci-part-release-place ci-part-compact-place ci-part-grade-place
+	@$(CI_PART) $(CI_GRADE_MAKE) -o $(GRADE_PART_DIR)/5_place.odb OPENROAD="$(CI_GRADE_SESSION)" VIEW_STAGE=5_place \
+	  views
+
+ci-part-grade-early-partition: | ci-part-release-place ci-part-compact-place ci-part-grade-place
+	@$(CI_PART) signoff run signoff/demod_part_grade125.toml --early $(GRADE_PART_DIR)/5_place.odb -j 1 \
+	  --out $(CI_OUT)/demod_part_grade125.early
+
+ci-part-grade-early-top: | ci-part-grade-views
+	@$(CI_PART) signoff run signoff/neiva_demod_grade125.toml --early $(GRADE_TOP_DIR)/1_synth.v -j 1 \
+	  --out $(CI_OUT)/neiva_demod_grade125.early

@@ -94,7 +94,7 @@ the design off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command, in three lanes side by side within 15 threads: `signoff run --only lock,design,bench,coverage,mutants` on both release levels; the model self-test, the RTL equivalence with the frozen modules, and for release 1.2 the patches applied, `signoff run --only lock,design,bench` on both ECO configurations and the handshake proof; `demod_part` placed at CI effort with its constraint, macro and supply checks in both modes, the floorplan check and the lane-register count, and `signoff run --early` on its placement and on the top's netlist with the partition's views from that placement; for release 1.3 `signoff run --only lock,design` on both compact configurations (their benches are release 1.2's), the compact partition placed at CI effort with its floorplan check, and `signoff run --early` on both compact levels in the same way. Each part leaves its log and exit status in `build/ci`, and the logs of failed parts are printed |
+| `.ci/run` (runs `make ci`) | the test command, in three lanes side by side within 15 threads: `signoff run --only lock,design,bench,coverage,mutants` on both release levels; the model self-test, the RTL equivalence with the frozen modules, and for release 1.2 the patches applied, `signoff run --only lock,design,bench` on both ECO configurations and the handshake proof; `demod_part` placed at CI effort with its constraint, macro and supply checks in both modes, the floorplan check and the lane-register count, and `signoff run --early` on its placement and on the top's netlist with the partition's views from that placement; for release 1.3 `signoff run --only lock,design` on both compact configurations (their benches are release 1.2's), the compact partition placed at CI effort with its floorplan check, and `signoff run --early` on both compact levels in the same way; for release 1.4 the grade's patches applied, `signoff run --only lock,design,bench,coverage,mutants` on both grade configurations, the grade partition placed at CI effort with its floorplan check, and `signoff run --early` on both grade levels. Each part leaves its log and exit status in `build/ci`, and the logs of failed parts are printed |
 | `make` or `make handoff` | every stage of both release levels, the release 1.2 ECO of each and its hand-off views in `build/eco/handoff/LEVEL/`: GDS, abstract LEF, Liberty at slow, typical and fast, netlists, SPEF per corner and SDC per mode (doc/handoff.rst); `make handoff-release-1.1` gives the release 1.1 views in `build/handoff/LEVEL/` |
 | `make signoff` | everything `make` builds, `signoff run --record` on `demod_part_eco` (while the top is patched) and then on `neiva_demod_eco`, and the project's own checks on the ECO layouts (scan shift, four-state run, flat timing, TopMetal2 spacing, floorplan, lane registers, hold and delay cells); `make signoff SIGNOFF_RECORD=--release` runs sign-off with the release bars instead, and `make signoff-release-1.1` does the same for the release 1.1 configurations and layouts |
 | `make compact`, `make handoff-compact` | release 1.3: both levels of the compact derivative in `build/compact/LEVEL` (synthesis of release 1.2's sources, then the release stages with the settings of flow/compact), and their hand-off views in `build/compact/handoff/LEVEL/` |
