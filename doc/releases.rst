@@ -6,6 +6,25 @@ release bars. Release 1.2 is the signed-off design and the one that ``make`` bui
 design out again on a smaller outline. Release 1.1 holds the layouts of release 1.0, and ``make
 signoff-release-1.1`` still rebuilds them. The README's targets table gives release 1.2's figures.
 
+Release 1.4: 125 MHz speed grade (in progress)
+----------------------------------------------
+
+Release 1.4 is release 1.2's design signed off with ``clk`` at 8.0 ns, for integrators whose core clock runs at
+125 MHz, on release 1.2's outline and pins at both levels (configurations ``demod_part_grade125`` and
+``neiva_demod_grade125``; ``make grade125``, ``make handoff-grade125``, ``make signoff-grade125``). Its RTL is
+release 1.2's sources from ``make eco-src`` with the patch series of patches/grade125 applied to a copy in
+build/grade125/src: exactly equivalent rewrites of the ACS and the phase loop, the stream input's decisions
+selected last, a two-entry output register slice, and one pipeline stage each in the multiplier bank and the
+search lanes. Its settings are in flow/grade125 and constraints/grade125, and ``part_id`` is constrained there as
+the static strap it is. The record is runs/r16_grade125.rst.
+
+Releases 1.2 and 1.3 are unchanged: every stage stamp of both is the one of their last builds
+(``make release-stage-inputs``), and no shared stage script changed.
+
+Not yet run for this release: the partition's and the top's full flows to GDS, the grade's flat timing and port
+budgets, its sign-off runs and its own checks, and a ``make signoff-grade125`` from a fresh clone. It is not
+signed off.
+
 Release 1.3: compact derivative
 -------------------------------
 

@@ -14,12 +14,15 @@ The grade's stages are the release's stage rules in a make of their own (flow/gr
 flow/VARIANT/LEVEL/pins.tcl and constraints/VARIANT/LEVEL/func.sdc among a stage's inputs only when a variant is
 set and the file exists, so neither the release's nor the compact derivative's stage inputs change.
 ``make release-stage-inputs`` writes every stamp of both again from the working tree and compares it with the last
-build's. In the work tree it printed, after the grade's first files::
+build's. In a clone of 40e1cef (every grade file and all six patches in), with the build folder of the fresh-clone
+``make signoff`` of 94b0ad3 for release 1.2 and that of the fresh-clone ``make signoff-compact`` of 94b0ad3 for
+release 1.3 (runs/r15_compact.rst), the script printed::
 
-    PASS: release stage inputs: 31 stamps unchanged
+    PASS: release stage inputs: 30 stamps unchanged
+    PASS: release stage inputs: 26 stamps unchanged
 
-Its compact half reported one changed stamp there, the compact partition's 7_groute, whose hook's comment was
-corrected in 94b0ad3 after that build folder was made; the fresh-clone build of 94b0ad3 is the one to compare with.
+In the work tree the release half also passes (31 stamps), and the compact half reports the compact partition's
+7_groute, whose hook's comment was corrected in 94b0ad3 after that build folder was made.
 
 Outline and pins
 ----------------
