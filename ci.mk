@@ -13,18 +13,19 @@ model-check:
 
 # CI LANES
 # Checks run on every landing, in three lanes side by side that ask for 15 threads at most: the top's bench,
-# coverage and mutants at 7 jobs; the partition's at 4 jobs, then release 1.2's benches and the short checks; and
-# the flows of both partitions in 4 job slots. Each part leaves its log and exit status in build/ci, and ci fails,
+# coverage and mutants at 7 jobs, then the speed grade's at 11; the partition's at 4 jobs, then release 1.2's
+# benches and the short checks; and the flows of the three partitions in 4 job slots, then the grade partition's
+# bench, coverage and mutants. Each part leaves its log and exit status in build/ci, and ci fails,
 # printing the logs, when any part failed. A part takes an earlier part's results as they are (make -o), so that a
 # failed stage is not run again behind it.
 CI_TOP_JOBS := 7
 CI_LANE_JOBS := 4
 CI_TOP_PARTS := top-bench grade-top-bench
 CI_BENCH_PARTS := partition-bench eco-bench-partition eco-bench-top compact-design-partition compact-design-top \
-  settings-proof rtl-equiv model grade-partition-bench
+  settings-proof rtl-equiv model
 CI_FLOW_PARTS := release-synth compact-synth grade-synth release-place compact-place grade-place \
   release-early-partition compact-early-partition grade-early-partition release-checks release-views compact-checks \
-  compact-views grade-checks grade-views release-early-top compact-early-top grade-early-top
+  compact-views grade-checks grade-views release-early-top compact-early-top grade-early-top grade-partition-bench
 CI_LANE = $(MAKE) --no-print-directory PLACE_EFFORT=ci VIEW_STAGE=5_place
 
 ci:
@@ -137,11 +138,15 @@ CI_GRADE_MAKE = $(GRADE_MAKE) -o $(GRADE_PART_DIR)/1_synth.v -o $(GRADE_TOP_DIR)
 CI_GRADE_PLACE_SESSION := flow/grade125/openroad.sh 2
 CI_GRADE_SESSION := flow/grade125/openroad.sh 1
 
+# The grade's top bench follows the release's in the first lane and takes the second lane's threads too, which has
+# finished by then; the grade's partition bench ends the flow lane.
+CI_GRADE_TOP_JOBS := 11
+
 ci-part-grade-top-bench: | ci-part-top-bench
-	@$(CI_PART) signoff run signoff/neiva_demod_grade125.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_JOBS) \
+	@$(CI_PART) signoff run signoff/neiva_demod_grade125.toml --only lock,design,bench,coverage,mutants -j $(CI_GRADE_TOP_JOBS) \
 	  --out $(CI_OUT)/neiva_demod_grade125.ci
 
-ci-part-grade-partition-bench: | ci-part-model
+ci-part-grade-partition-bench: | ci-part-release-early-top ci-part-compact-early-top ci-part-grade-early-top
 	@$(CI_PART) signoff run signoff/demod_part_grade125.toml --only lock,design,bench,coverage,mutants -j $(CI_LANE_JOBS) \
 	  --out $(CI_OUT)/demod_part_grade125.ci
 

@@ -26,10 +26,11 @@ proc result {ok message} {
 proc um {value} { return [expr {$value / [uplevel #0 {set dbu}]}] }
 
 # TARGETS
-# The partition's starting utilization is the release's 52%, or 62% in the compact derivative (FLOW_VARIANT).
+# The partition's starting utilization is the release's 52% (also the speed grade's, on the same core), or 62% in the
+# compact derivative (FLOW_VARIANT).
 set variant release
 if {[info exists ::env(FLOW_VARIANT)]} { set variant $::env(FLOW_VARIANT) }
-set utilization_targets {release 0.52 compact 0.62}
+set utilization_targets {release 0.52 compact 0.62 grade125 0.52}
 if {![dict exists $utilization_targets $variant]} { error "no utilization target for the variant $variant" }
 if {$block eq "demod_part"} {
     set targets [list utilization [dict get $utilization_targets $variant] max_routing_layer Metal5 \
