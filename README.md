@@ -130,7 +130,8 @@ the design off.
 From a clean clone with an empty home folder, `.ci/run` took 9 minutes 12 seconds and, in a second run, 9 minutes
 36 seconds, while other OpenROAD runs shared the machine (one to four cores). With every release 1.3 addition in
 (commit 005c331), it took 11 minutes 41 seconds while the partition sign-off runs of two fresh-clone runs
-(runs/r15_compact.rst) shared the machine.
+(runs/r15_compact.rst) shared the machine. With every release 1.4 addition in (commit 025d286), it took 19 minutes
+57 seconds while the grade partition's detailed routing and ECO stage (8 threads) shared the machine.
 
 Build products go to `build/`, which may be a link to a cache folder. From an empty build folder, `make signoff`
 took 237 minutes in release 1.2's clean run (doc/releases.rst, Release 1.2, Sign-off).
