@@ -309,7 +309,9 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
        after placement repair; a target missed after three attempts stays open with its figure.
      - ``make grade125-trial`` (flow/grade125/trial.tcl); the placed gate at both levels
      - trial with release 1.2's sources: partition -0.202 ns (multiplier bank), ACS recursion alone +0.162 ns, ACS
-       and phase loop +0.092 to +0.246 ns; top +0.086 ns (stream ports)
+       and phase loop +0.092 to +0.246 ns; top +0.086 ns (stream ports). ACS and phase loop rewritten (0001,
+       0002, proved equal to release 1.2's); placed gate met at +0.132 ns (partition, with 0001 to 0006) and
+       +0.394 ns (top); the grade's layouts are not yet signed off (runs/r16_grade125.rst)
    * - G-2
      - The stream-port fixes named by the plan are already in the measured design: ``m_axis_tready`` reaches only
        local registers and has 3.756 ns from port to setup against 3.45 ns at 8.0 ns; on ``s_axis_*`` the failing
@@ -336,7 +338,8 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
      - low
      - The plan states about 39,800 um2 at the floorplan.
      - the floorplan check on the grade partition
-     - trial synthesis at 8.0 ns: 852,993 um2 of cells, 52.0% on release 1.2's core
+     - trial synthesis at 8.0 ns: 852,993 um2 of cells, 52.0% on release 1.2's core; with the six patches 870,976
+       um2 (18,627 um2 added) and 52.7%, and the floorplan check passes on the grade partition
    * - G-5
      - Grade patches in eco/ would change releases 1.2 and 1.3, since the Makefile applies every patch there and
        release 1.3 is synthesized from that copy.
@@ -344,4 +347,5 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
      - The grade's patches live in patches/grade125 and are applied after ``make eco-src`` to a copy in
        build/grade125/src; its settings are read only under ``FLOW_VARIANT=grade125``.
      - ``make release-stage-inputs``
-     - 31 of 31 release stamps unchanged after the grade's first files
+     - with all six patches and every grade file in, 30 release and 26 compact stamps unchanged against the
+       fresh-clone builds of 94b0ad3 (``make release-stage-inputs``); no shared stage script changed
