@@ -296,3 +296,37 @@ phase loop error       +0.617      0
 So on the routed layout the lane products, which 0005 leaves as they are, are the paths that fail, with 87
 endpoints within 0.7 ns of the worst. The SRAM reads keep +0.269 ns, the figure the plan derived. The lanes take
 a pipeline stage of their own (0006).
+
+Partition flow
+--------------
+
+With 0001 to 0006 the partition ran through every stage of the grade's flow (``make grade125-demod_part``), with
+the compact derivative's gated-branch balance, global-route hook and sizing one round a session, and the SDC read
+after the extraction in the sizing stage.
+
+.. image:: img/grade125_demod_part_final.png
+   :width: 600
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - stage
+     - result
+   * - tree
+     - gate branches balanced within 0.1 ns of the register tree (3.237 ns); 664 hold buffers, 1.12% of the cell area
+   * - global route, before repair
+     - -0.670 ns, TNS -39.4 ns
+   * - global route, after repair
+     - -0.062 ns (lane reference operand ``ref_i_q`` to ``qq_q``; the phase loop's rotation at -0.04 ns); no overflow, 23.1% of capacity used
+   * - detailed route
+     - antennas repaired in two rounds (3 nets, then 0)
+   * - ECO stage
+     - -0.548 ns as routed; 46 chained rebuffer cells removed, 278 cells added; +0.182 ns setup and +0.085 ns hold after its reroute
+   * - sizing stage, round 1
+     - +0.225 ns setup, +0.091 ns hold on the extracted wires, so no sizing round ran
+
+
+Sign-off's timing of the same database (``signoff run --record``, timing/func) reads +0.2253 ns of setup at the
+slow corner and +0.0905 ns of hold at the fast corner, so the flow's last figures agree with sign-off's within
+1 ps, now on the grade's own layout.
