@@ -330,3 +330,11 @@ after the extraction in the sizing stage.
 Sign-off's timing of the same database (``signoff run --record``, timing/func) reads +0.2253 ns of setup at the
 slow corner and +0.0905 ns of hold at the fast corner, so the flow's last figures agree with sign-off's within
 1 ps, now on the grade's own layout.
+
+At global route the phase loop's rotation (``sine_digit_q`` into ``rotated_real``) read -0.04 ns, so a rewrite of
+its products was tried before the partition's result was known: the negated Booth rows' +1 terms of both products
+folded into one extra row (nine rows in place of 17 addends) with one carry-save tree and one adder for bits 15:7.
+In standalone timing it gained 0.66 ns after timing repair, for about 3,500 um2, but the Yosys proof against
+release 1.2's module ran 30 minutes without an answer, and only a simulation of 2,000,000 vectors compared it
+(0 mismatches; 623,487 with one carry dropped). With no proof it is not an exactly equivalent rewrite by the
+grade's rule, and the routed partition met timing without it, so it was not applied.
