@@ -14,6 +14,9 @@ proc design_rule_violations {} {
 proc size_checked_extract {name} {
     global build_dir routing_adjustments fill_cells eco_slew_margin eco_cap_margin
     uplevel 1 [list size_extract_corners $name]
+    # The grade's sizing stage reads the SDC after its extraction (flow/grade125/size.tcl), so it is read here
+    # before the count and the repair: without it the first grade top flapped between 5, 5, 2 and 3 violations.
+    read_constraints
     set violations [design_rule_violations]
     puts "size: $name extracted, $violations slew and capacitance violations"
     if {$violations == 0} { return }
@@ -32,6 +35,14 @@ proc size_checked_extract {name} {
     save_stage $name
     puts "size: round $::round repaired slew and capacitance, wrote $name"
     exit
+}
+
+# The stage reads the SDC once, here or after the extraction.
+rename read_constraints size_read_constraints
+proc read_constraints {} {
+    if {[info exists ::size_constraints_read]} { return }
+    set ::size_constraints_read 1
+    size_read_constraints
 }
 
 rename load_stage size_load_stage
