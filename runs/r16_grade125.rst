@@ -338,3 +338,19 @@ In standalone timing it gained 0.66 ns after timing repair, for about 3,500 um2,
 release 1.2's module ran 30 minutes without an answer, and only a simulation of 2,000,000 vectors compared it
 (0 mismatches; 623,487 with one carry dropped). With no proof it is not an exactly equivalent rewrite by the
 grade's rule, and the routed partition met timing without it, so it was not applied.
+
+Top flow
+--------
+
+The top ran on the views of the routed grade partition (``make grade125-neiva_demod``), with the compact
+derivative's tree and sizing hooks. Its H-tree set the tap delay at 8 buffers, with the top's registers at 3.825
+ns and the partitions' at 3.863 ns from the clock pin at the tree stage, and 85 hold buffers (1.04% of the cell
+area). Placement, the tree stage and global routing ended with no negative slack after repair. The ECO stage read
++0.317 ns setup and +0.025 ns hold as routed, trimmed nothing at the taps, added 131 cells and ended at +0.250 /
++0.036 ns.
+
+The first sizing stage gave no result. Its hook, carried from the compact top, counts and repairs slew and
+capacitance after the extraction, but the grade's sizing script reads the SDC only after that extraction, so the
+hook worked without constraints and the count went 5, 5, 2 and 3 over the four sessions. With the SDC read in the
+hook before the count (d279618), round 1 repaired 5 violations and round 2 read none, with +0.395 ns of setup and
++0.048 ns of hold, and the stage ended there.
