@@ -349,6 +349,9 @@ area). Placement, the tree stage and global routing ended with no negative slack
 +0.317 ns setup and +0.025 ns hold as routed, trimmed nothing at the taps, added 131 cells and ended at +0.250 /
 +0.036 ns.
 
+.. image:: img/grade125_block.png
+   :width: 600
+
 The first sizing stage gave no result. Its hook, carried from the compact top, counts and repairs slew and
 capacitance after the extraction, but the grade's sizing script reads the SDC only after that extraction, so the
 hook worked without constraints and the count went 5, 5, 2 and 3 over the four sessions. With the SDC read in the
