@@ -41,6 +41,20 @@ demod_part_eco,setup_slack_ns,0.056097
 demod_part_eco,synth_cells,46458
 demod_part_eco,timed_endpoints,27029
 demod_part_eco,wire_length_um,2.90596e+06
+demod_part_grade125,bench_window_cycles,3719
+demod_part_grade125,cell_area_um2,990753
+demod_part_grade125,core_area_um2,2.59604e+06
+demod_part_grade125,die_area_um2,2.6156e+06
+demod_part_grade125,excepted_endpoints,2562
+demod_part_grade125,exceptions,24
+demod_part_grade125,hold_slack_ns,0.090546
+demod_part_grade125,max_delays_ns,48
+demod_part_grade125,period_ns,8
+demod_part_grade125,power_mw,63.1982
+demod_part_grade125,setup_slack_ns,0.225278
+demod_part_grade125,synth_cells,47408
+demod_part_grade125,timed_endpoints,27986
+demod_part_grade125,wire_length_um,2.65324e+06
 neiva_demod,bench_cycles,30235
 neiva_demod,bench_window_cycles,3857
 neiva_demod,bench_window_interval_cycles,1024
