@@ -357,3 +357,37 @@ capacitance after the extraction, but the grade's sizing script reads the SDC on
 hook worked without constraints and the count went 5, 5, 2 and 3 over the four sessions. With the SDC read in the
 hook before the count (d279618), round 1 repaired 5 violations and round 2 read none, with +0.395 ns of setup and
 +0.048 ns of hold, and the stage ended there.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/demod_part_grade125.toml --record`` on the routed grade partition (8 jobs, 73 minutes beside
+the top's flow)::
+
+    SIGNOFF PASS demod_part_grade125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC passed 3 of 3 with the kit's extra rules (4,356 s), and the record run wrote its 14 figures to
+runs/signoff.csv. Its main figures against release 1.2's partition (demod_part_eco in runs/signoff.csv):
+
+==============================  ==================  ===========
+figure                          release 1.2         grade
+==============================  ==================  ===========
+period                          8.695 ns            8.0 ns
+setup slack, slow corner        +0.056 ns           +0.225 ns
+hold slack, fast corner         +0.107 ns           +0.091 ns
+setup slack, fast corner        n/a                 +1.479 ns
+synthesised cells               46,458              47,408
+cell area                       n/a                 990,753 um2
+die area                        2,615,595 um2       2,615,595 um2
+wire length                     2,905,960 um        2,653,236 um
+power on the workload           57.9 mW             63.2 mW
+IR drop                         0.098%              0.103%
+clock skew                      n/a                 0.354 ns
+window cycles (bench)           3,714               3,719
+mutants caught                  26 of 30, 19 of 20  26 of 30, 19 of 20
+line and branch coverage        99.6% / 99.0%       99.6% / 99.0%
+==============================  ==================  ===========
+
+The mutant survivors are release 1.2's four (4, 7, 16 and 24) and one in control (96, ``u_seq.mf_hold_q[3]``
+stuck at 0). The rtl check's proof leaves 178 of 21,308 compare points, the rotated metrics ``u_acs.rotated_*``, on
+20,000 random cycles, as release 1.2's left the ACS path metrics.
