@@ -21,9 +21,11 @@ the static strap it is. The record is runs/r16_grade125.rst.
 Releases 1.2 and 1.3 are unchanged: every stage stamp of both is the one of their last builds
 (``make release-stage-inputs``), and no shared stage script changed.
 
-Not yet run for this release: the partition's and the top's full flows to GDS, the grade's flat timing and port
-budgets, its sign-off runs and its own checks, and a ``make signoff-grade125`` from a fresh clone. It is not
-signed off.
+Both levels are laid out to GDS at 8.0 ns. ``signoff run --record`` gave SIGNOFF PASS on ``demod_part_grade125``
+(29 passed, +0.225 ns setup and +0.091 ns hold). Not yet run for this release: the top's sign-off to its end, the
+``--release`` runs, the grade's flat timing and the partition port budgets derived from it, the integration
+tables, the own checks on the grade layouts, and a ``make signoff-grade125`` from a fresh clone. It is not signed
+off.
 
 Release 1.3: compact derivative
 -------------------------------

@@ -54,7 +54,7 @@ Figures of the targets table) says why.
 
 | Release | What it is | Commit | Verdict | Record |
 |---|---|---|---|---|
-| 1.4 | 125 MHz speed grade of release 1.2 on its outline and pins (patches/grade125) | in progress | not signed off: layouts not yet built to GDS | [runs/r16_grade125.rst](runs/r16_grade125.rst) |
+| 1.4 | 125 MHz speed grade of release 1.2 on its outline and pins (patches/grade125) | in progress | not signed off: both levels laid out at 8.0 ns, partition `--record` SIGNOFF PASS, top and release runs pending | [runs/r16_grade125.rst](runs/r16_grade125.rst) |
 | 1.3 | compact derivative: release 1.2's design laid out again at 62% starting utilization | 94b0ad3 | SIGNOFF PASS at both compact levels (record and release runs, and one `make signoff-compact` from a fresh clone) | [runs/r15_compact.rst](runs/r15_compact.rst) |
 | 1.2 | the settings reload fix, as an ECO on both release 1.1 databases | 273ad9d | SIGNOFF PASS at both ECO levels (record and release runs, and one `make signoff` from a fresh clone) | [runs/r14_settings_eco.rst](runs/r14_settings_eco.rst) |
 | 1.1 | release 1.0's layouts, with the partition's own bench and antenna areas in the abstracts | c3ca692 | SIGNOFF PASS at both levels with the release bars, and in one `make signoff` from a fresh clone | [runs/r13_release_1_1.rst](runs/r13_release_1_1.rst) |
