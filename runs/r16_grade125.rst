@@ -369,25 +369,64 @@ the top's flow)::
 DRC passed 3 of 3 with the kit's extra rules (4,356 s), and the record run wrote its 14 figures to
 runs/signoff.csv. Its main figures against release 1.2's partition (demod_part_eco in runs/signoff.csv):
 
-==============================  ==================  ===========
-figure                          release 1.2         grade
-==============================  ==================  ===========
-period                          8.695 ns            8.0 ns
-setup slack, slow corner        +0.056 ns           +0.225 ns
-hold slack, fast corner         +0.107 ns           +0.091 ns
-setup slack, fast corner        n/a                 +1.479 ns
-synthesised cells               46,458              47,408
-cell area                       n/a                 990,753 um2
-die area                        2,615,595 um2       2,615,595 um2
-wire length                     2,905,960 um        2,653,236 um
-power on the workload           57.9 mW             63.2 mW
-IR drop                         0.098%              0.103%
-clock skew                      n/a                 0.354 ns
-window cycles (bench)           3,714               3,719
-mutants caught                  26 of 30, 19 of 20  26 of 30, 19 of 20
-line and branch coverage        99.6% / 99.0%       99.6% / 99.0%
-==============================  ==================  ===========
+========================  ==================  ==================
+figure                    release 1.2         grade
+========================  ==================  ==================
+period                    8.695 ns            8.0 ns
+setup slack, slow corner  +0.056 ns           +0.225 ns
+hold slack, fast corner   +0.107 ns           +0.091 ns
+setup slack, fast corner  n/a                 +1.479 ns
+synthesised cells         46,458              47,408
+cell area                 n/a                 990,753 um2
+die area                  2,615,595 um2       2,615,595 um2
+wire length               2,905,960 um        2,653,236 um
+power on the workload     57.9 mW             63.2 mW
+IR drop                   0.098%              0.103%
+clock skew                n/a                 0.354 ns
+window cycles (bench)     3,714               3,719
+mutants caught            26 of 30, 19 of 20  26 of 30, 19 of 20
+line and branch coverage  99.6% / 99.0%       99.6% / 99.0%
+========================  ==================  ==================
 
 The mutant survivors are release 1.2's four (4, 7, 16 and 24) and one in control (96, ``u_seq.mf_hold_q[3]``
 stuck at 0). The rtl check's proof leaves 178 of 21,308 compare points, the rotated metrics ``u_acs.rotated_*``, on
 20,000 random cycles, as release 1.2's left the ACS path metrics.
+
+Flat timing, first run
+----------------------
+
+``make flat-timing`` in the grade's make, on the final netlists and SPEF of both levels in all four partition
+contexts, three corners and both modes, gave 82 passing judgements and 2 failures:
+
+============  ================  ===============
+corner, mode  worst setup (ns)  worst hold (ns)
+============  ================  ===============
+slow, func    +0.208            +0.233
+typ, func     +1.939            +0.127
+fast, func    +2.559            +0.057
+slow, shift   +6.752            +0.279
+typ, shift    +7.224            +0.148
+fast, shift   +7.498            +0.057
+============  ================  ===============
+
+At the slow corner the stream ports, timed from the mean arrival at the top's registers, have +0.607 ns
+(``s_axis`` inputs) and +1.294 ns (``m_axis_tready``) of setup against about -0.22 and -0.31 ns that release 1.2's
+layouts would give at 8.0 ns. The tap spread is 66 ps, the insertion delay 4.304 ns, the block skew 0.618 ns, the
+partitions' skew 0.342 ns, the mean latency difference 35 ps and the latency window 0.551 ns, all within their
+targets. The skew of the top's own tree is 0.526 ns (registers from 3.481 to 4.007 ns) against the 0.5 ns target,
+in both modes at the slow corner, so the top's tree must be balanced again (below).
+
+``make grade125-static-strap`` on the same netlists: every ``part_id`` pin tied and no timed path through them in
+either mode, and the check fails with one bit driven from ``s_axis_tvalid``.
+
+What is open
+------------
+
+- The top's own tree skew, 0.526 ns against 0.5 ns in the flat timing. The top's layout is not final until it is
+  balanced; its early and late registers are to be found from the flat report and evened out at the tree stage.
+- The top's sign-off record run was running when this record was written, and no ``--release`` run has been made
+  at either level.
+- The partition port budgets derived again for 8.0 ns from the flat timing of the chain hops, the grade's
+  integration tables (``make grade125-integration-timing``), the own checks as a whole (scan shift, four-state
+  run, TM2.bR, floorplan, lane registers, hold cells) and one ``make signoff-grade125`` from a fresh clone.
+- The before-and-after table against release 1.2 for both levels, to be completed from the top's sign-off.
