@@ -323,7 +323,8 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
      - ``make equiv-stream-in`` (and its failing case); the top bench's back-pressure and back-to-back runs; flat
        timing of the stream ports at 8.0 ns
      - input change proved equivalent to release 1.2's top (3,366 compare points, 109 registers); top bench 15 of
-       15 with the patches; ``m_axis_tready`` reaches 4 flops
+       15 with the patches; ``m_axis_tready`` reaches 4 flops; flat timing of the grade layouts at the slow
+       corner: ``s_axis`` inputs +0.607 ns and ``m_axis_tready`` +1.294 ns of setup (runs/r16_grade125.rst)
    * - G-3
      - 125 MHz / 1,025 = 121,951 bursts/s misses the goal of 122,000, and the bench's own bound (1,026 cycles)
        would pass it; a stream-in fix that registers the accepted beat first costs that cycle.
