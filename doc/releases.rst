@@ -22,7 +22,8 @@ Releases 1.2 and 1.3 are unchanged: every stage stamp of both is the one of thei
 (``make release-stage-inputs``), and no shared stage script changed.
 
 Both levels are laid out to GDS at 8.0 ns. ``signoff run --record`` gave SIGNOFF PASS on ``demod_part_grade125``
-(29 passed, +0.225 ns setup and +0.091 ns hold). Not yet run for this release: the top's sign-off to its end, the
+(29 passed, +0.225 ns setup and +0.091 ns hold). The top's own tree skew is 0.526 ns in the flat timing, over the
+0.5 ns target, so its tree is to be balanced again. Not yet run for this release: the top's sign-off to its end, the
 ``--release`` runs, the grade's flat timing and the partition port budgets derived from it, the integration
 tables, the own checks on the grade layouts, and a ``make signoff-grade125`` from a fresh clone. It is not signed
 off.

@@ -424,8 +424,11 @@ What is open
 
 - The top's own tree skew, 0.526 ns against 0.5 ns in the flat timing. The top's layout is not final until it is
   balanced; its early and late registers are to be found from the flat report and evened out at the tree stage.
-- The top's sign-off record run was running when this record was written, and no ``--release`` run has been made
-  at either level.
+- The top's sign-off record run (``signoff run signoff/neiva_demod_grade125.toml --record``) was started before the
+  partition's run had ended, so its power, IR and levels checks found no partition report.json and could not run.
+  The other 27 checks passed, DRC 3 of 3 and goals 3 of 3 among them (the block rate at 125 MHz passes with 1,024
+  cycles a window), and its figures were not committed, since the top's tree is to change. No ``--release`` run has
+  been made at either level.
 - The partition port budgets derived again for 8.0 ns from the flat timing of the chain hops, the grade's
   integration tables (``make grade125-integration-timing``), the own checks as a whole (scan shift, four-state
   run, TM2.bR, floorplan, lane registers, hold cells) and one ``make signoff-grade125`` from a fresh clone.
