@@ -140,6 +140,28 @@ $(BUILD_DIR)/%/trial.rpt: $(BUILD_DIR)/%/5_place.odb flow/grade125/trial.tcl flo
 	  || { tail -n 20 $(BUILD_DIR)/$*/trial.log; exit 1; }
 	grep -h '^trial:' $(BUILD_DIR)/$*/trial.log | tee $@
 
+# FINAL PATH GROUPS
+# The trial's groups on a final database at the slow corner, on the wires that flow/lib/correlate.tcl extracts and
+# scales as sign-off does (its slack equals sign-off's within 1 ps): for the before-and-after table of
+# runs/r16_grade125.rst, SRAM reads and stream ports among them, with each SRAM's clock arrival against its output
+# registers (flow/grade125/sram_clock.tcl). FINAL_GROUPS_RUNNER is the runner of the level's
+# flow; it is the grade's own here, and the release's for release 1.2's layouts.
+FINAL_GROUPS_RUNNER ?= $(OPENROAD)
+$(BUILD_DIR)/%/final_groups.rpt: $(BUILD_DIR)/%/final.odb flow/grade125/trial.tcl flow/grade125/sram_clock.tcl flow/lib/correlate.tcl \
+  flow/lib/common.tcl
+	BLOCK=$* CORRELATE_STAGE=final CORRELATE_CORNER=slow PARTITION_VIEWS=$(PARTITION_VIEWS) $(FINAL_GROUPS_RUNNER) \
+	  flow/lib/correlate.tcl > $(BUILD_DIR)/$*/final_groups_extract.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/$*/final_groups_extract.log; exit 1; }
+	BLOCK=$* STAGE=final TRIAL_SPEF=$(BUILD_DIR)/$*/final.correlate.slow.spef PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  $(FINAL_GROUPS_RUNNER) flow/grade125/trial.tcl > $(BUILD_DIR)/$*/final_groups.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/$*/final_groups.log; exit 1; }
+	BLOCK=$* TRIAL_SPEF=$(BUILD_DIR)/$*/final.correlate.slow.spef PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  $(FINAL_GROUPS_RUNNER) flow/grade125/sram_clock.tcl > $(BUILD_DIR)/$*/sram_clock.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/$*/sram_clock.log; exit 1; }
+	grep -h '^correlate:' $(BUILD_DIR)/$*/final_groups_extract.log | tee $@
+	grep -h '^trial:' $(BUILD_DIR)/$*/final_groups.log | tee -a $@
+	grep -h '^sram clock:' $(BUILD_DIR)/$*/sram_clock.log | tee -a $@
+
 # STATIC STRAP
 # Every partition's part_id pin tied at the top and no timed path through it, in both modes, on the final netlists.
 .PHONY: grade125-static-strap grade125-static-strap-fails
@@ -171,16 +193,36 @@ correlate-demod_part correlate-neiva_demod: correlate-%: $(BUILD_DIR)/%/$(CORREL
 	  grep '^correlate:' $(BUILD_DIR)/$*/correlate_$$corner.log; \
 	done
 
-# The integration notes' clock, port and tolerance tables of the grade layouts, from their flat timing run.
+# The integration notes' clock, port and tolerance tables and the partition ports' slack table of the grade
+# layouts, from their flat timing run.
 .PHONY: integration-timing-grade125
 integration-timing-grade125: scripts/flat_excerpt.py
 	$(FLAT_EXCERPT) $(FLAT_DIR) --layouts "grade layouts (runs/r16_grade125.rst)" --make-target grade125-integration-timing \
-	  --integration-table doc/integration_timing_grade125.inc
+	  --integration-table doc/integration_timing_grade125.inc \
+	  --slack-table doc/budgets_slack_grade125.inc --slack-target grade125-integration-timing
 
 # The constraints of each mode in the hand-off folder come from the grade's own.
 $(foreach level,demod_part neiva_demod,$(foreach mode,$(HANDOFF_MODES),\
   $(eval $(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc: constraints/grade125/$(level)/$(mode).sdc)))
 endif
+
+# The same groups on both levels of the grade and of release 1.2. Release 1.2's ECO layouts are read as they are,
+# at the release's own constraints and period, with the release's runner; no rule of this make rebuilds them.
+.PHONY: grade125-final-groups
+grade125-final-groups:
+	+$(GRADE_MAKE) $(GRADE_PART_DIR)/final_groups.rpt $(GRADE_TOP_DIR)/final_groups.rpt
+	for level in demod_part neiva_demod; do \
+	  dir=$(ECO_DIR)/$$level; session="BLOCK=$$level BUILD_DIR=$(ECO_DIR) PARTITION_VIEWS=$(ECO_DIR)/demod_part/views"; \
+	  env $$session CORRELATE_STAGE=final CORRELATE_CORNER=slow $(OPENROAD) flow/lib/correlate.tcl \
+	    > $$dir/final_groups_extract.log 2>&1 || { tail -n 20 $$dir/final_groups_extract.log; exit 1; }; \
+	  env $$session STAGE=final TRIAL_SPEF=$$dir/final.correlate.slow.spef $(OPENROAD) flow/grade125/trial.tcl \
+	    > $$dir/final_groups.log 2>&1 || { tail -n 20 $$dir/final_groups.log; exit 1; }; \
+	  env $$session TRIAL_SPEF=$$dir/final.correlate.slow.spef $(OPENROAD) flow/grade125/sram_clock.tcl \
+	    > $$dir/sram_clock.log 2>&1 || { tail -n 20 $$dir/sram_clock.log; exit 1; }; \
+	  grep -h '^correlate:' $$dir/final_groups_extract.log > $$dir/final_groups.rpt; \
+	  grep -h '^trial:' $$dir/final_groups.log | tee -a $$dir/final_groups.rpt; \
+	  grep -h '^sram clock:' $$dir/sram_clock.log | tee -a $$dir/final_groups.rpt; \
+	done
 
 # RELEASE STAGE INPUTS
 # The grade's files must leave every stage of releases 1.2 and 1.3 as it is: each stamp of the release and compact

@@ -106,3 +106,20 @@ neiva_demod_eco,setup_slack_ns,0.202631
 neiva_demod_eco,synth_cells,3389
 neiva_demod_eco,timed_endpoints,6700
 neiva_demod_eco,wire_length_um,916597
+neiva_demod_grade125,bench_cycles,30484
+neiva_demod_grade125,bench_window_cycles,3863
+neiva_demod_grade125,bench_window_interval_cycles,1024
+neiva_demod_grade125,block_bursts_per_s,122070
+neiva_demod_grade125,cell_area_um2,138072
+neiva_demod_grade125,core_area_um2,1.17017e+07
+neiva_demod_grade125,die_area_um2,1.17424e+07
+neiva_demod_grade125,excepted_endpoints,2196
+neiva_demod_grade125,exceptions,22
+neiva_demod_grade125,hold_slack_ns,0.055963
+neiva_demod_grade125,max_delays_ns,48
+neiva_demod_grade125,period_ns,8
+neiva_demod_grade125,power_mw,263.944
+neiva_demod_grade125,setup_slack_ns,0.401783
+neiva_demod_grade125,synth_cells,3584
+neiva_demod_grade125,timed_endpoints,7064
+neiva_demod_grade125,wire_length_um,940259
