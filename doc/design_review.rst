@@ -311,7 +311,9 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
      - trial with release 1.2's sources: partition -0.202 ns (multiplier bank), ACS recursion alone +0.162 ns, ACS
        and phase loop +0.092 to +0.246 ns; top +0.086 ns (stream ports). ACS and phase loop rewritten (0001,
        0002, proved equal to release 1.2's); placed gate met at +0.132 ns (partition, with 0001 to 0006) and
-       +0.394 ns (top); the grade's layouts are not yet signed off (runs/r16_grade125.rst)
+       +0.394 ns (top). Signed off at 8.0 ns: partition +0.225 / +0.091 ns, top +0.402 / +0.056 ns (SIGNOFF PASS,
+       record and release runs); on the final partition the ACS recursion alone keeps +0.429 ns and its worst
+       stage (decision hold and best state) +0.251 ns (runs/r16_grade125.rst)
    * - G-2
      - The stream-port fixes named by the plan are already in the measured design: ``m_axis_tready`` reaches only
        local registers and has 3.756 ns from port to setup against 3.45 ns at 8.0 ns; on ``s_axis_*`` the failing
@@ -323,8 +325,8 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
      - ``make equiv-stream-in`` (and its failing case); the top bench's back-pressure and back-to-back runs; flat
        timing of the stream ports at 8.0 ns
      - input change proved equivalent to release 1.2's top (3,366 compare points, 109 registers); top bench 15 of
-       15 with the patches; ``m_axis_tready`` reaches 4 flops; flat timing of the grade layouts at the slow
-       corner: ``s_axis`` inputs +0.607 ns and ``m_axis_tready`` +1.294 ns of setup (runs/r16_grade125.rst)
+       15 with the patches; ``m_axis_tready`` reaches 4 flops; flat timing of the final grade layouts at the
+       slow corner: ``s_axis`` inputs +0.551 ns and ``m_axis_tready`` +1.282 ns of setup (runs/r16_grade125.rst)
    * - G-3
      - 125 MHz / 1,025 = 121,951 bursts/s misses the goal of 122,000, and the bench's own bound (1,026 cycles)
        would pass it; a stream-in fix that registers the accepted beat first costs that cycle.
@@ -332,7 +334,8 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
      - Window starts stay back to back through every change, the ``no_idle_between_windows`` assertion stays, and
        the goal in the grade's limits judges the interval.
      - ``+test=workload`` with sign-off's goals check on ``neiva_demod_grade125``
-     - top bench with the stream-port patches: 1,024 cycles a window (122,070 bursts/s at 125 MHz)
+     - top bench with the stream-port patches: 1,024 cycles a window; sign-off's goals check on
+       ``neiva_demod_grade125`` passes with 122,070 bursts/s at 125 MHz (record and release runs)
    * - G-4
      - The plan understated the room for added cells: at 53.5% of the 2,596,040 um2 core, less the SRAMs and
        release 1.2's cells, 39,811 um2 is left, not 3% of the cells.
@@ -340,7 +343,8 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
      - The plan states about 39,800 um2 at the floorplan.
      - the floorplan check on the grade partition
      - trial synthesis at 8.0 ns: 852,993 um2 of cells, 52.0% on release 1.2's core; with the six patches 870,976
-       um2 (18,627 um2 added) and 52.7%, and the floorplan check passes on the grade partition
+       um2 (18,627 um2 added) and 52.7%, and the floorplan check passes on the grade partition at the floorplan
+       and after placement (54.0%), in CI and in the own checks
    * - G-5
      - Grade patches in eco/ would change releases 1.2 and 1.3, since the Makefile applies every patch there and
        release 1.3 is synthesized from that copy.
@@ -349,4 +353,5 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
        build/grade125/src; its settings are read only under ``FLOW_VARIANT=grade125``.
      - ``make release-stage-inputs``
      - with all six patches and every grade file in, 30 release and 26 compact stamps unchanged against the
-       fresh-clone builds of 94b0ad3 (``make release-stage-inputs``); no shared stage script changed
+       fresh-clone builds of 94b0ad3 (``make release-stage-inputs``), again with the grade's tree and ECO
+       settings in (5bb9b0c); no shared stage script changed

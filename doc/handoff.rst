@@ -148,3 +148,14 @@ rules run. The whole ``make handoff`` took 125 s with two sessions at a time.
 The totals stand in the ratios 1.12 and 0.88 to the typical file, whose total equals that of ``final.spef``. Each
 written SDC was read again, in a session of its own without the arrival procedures, on the final database of its
 level, without an error or a warning.
+
+Speed grade views (release 1.4)
+-------------------------------
+
+``make handoff-grade125`` writes the same files for the 125 MHz speed grade into ``build/grade125/handoff/demod_part/``
+and ``build/grade125/handoff/neiva_demod/``, from the grade's final results in ``build/grade125/LEVEL``, by the same
+rules: GDS, abstract LEF, Liberty at the slow, typical and fast corners (each written in a session of its own),
+netlists with and without supplies, SPEF per corner, and the SDC of modes ``func`` and ``shift``, which come from
+the grade's own constraints (``constraints/grade125/LEVEL/``, ``clk`` at 8.0 ns). The partition budgets of the grade
+are in ``constraints/grade125/demod_part/``, its flat timing in ``build/grade125/flat/`` and its block picture in
+``build/grade125/neiva_demod/block.png``.

@@ -243,3 +243,26 @@ figures, stream-port slacks and neighbour tolerances differ, and come from flat 
 The partition's port budgets are release 1.2's (doc/budgets.rst). In the same flat timing of the compact layouts
 every partition port path has positive slack in both modes at the three corners: setup 4.184 ns at least (slow
 corner, scan ports) and hold 0.180 ns at least (fast corner, ``smp_in``), so the budgets were not derived again.
+
+125 MHz speed grade (release 1.4)
+---------------------------------
+
+The speed grade has release 1.2's outline, pins, resets, ring, scan, power and hand-off views at both levels, with
+``clk`` at 8.0 ns in mode ``func`` (``make handoff-grade125`` collects its views in
+``build/grade125/handoff/LEVEL/``, with the grade's constraints). The stream port budgets are release 1.2's: 3.5 ns
+at ``s_axis_*`` and 4.3 ns at ``m_axis_*``, counted from the mean clock arrival at the top's own registers (955 flops
+in the grade). What the grade changes at the ports is in the interface specification (125 MHz speed grade): the
+output register slice delays every output beat by one cycle, and ``s_axis_tready`` is unchanged cycle for cycle.
+
+Its clock figures, stream-port slacks and neighbour tolerances come from flat timing of the grade layouts
+(``make grade125-integration-timing``):
+
+.. include:: integration_timing_grade125.inc
+   :end-before: .. end of the clock figures
+
+.. include:: integration_timing_grade125.inc
+   :start-after: .. end of the clock figures
+   :end-before: .. start of the tap arrivals
+
+The partition's port budgets stay as in release 1.2 and were derived again for 8.0 ns (doc/budgets.rst, Speed
+grade).

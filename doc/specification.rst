@@ -592,6 +592,34 @@ A hop between two partitions then has 8.695 - 0.25 - 2 x 2.945 = 2.555 ns for th
 and for the skew between the taps. The partition's constraints by mode (constraints/demod_part/) hold these
 figures, and doc/budgets.rst gives each port group with its slack in the four placed contexts.
 
+Speed grade timing plan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 125 MHz speed grade (release 1.4) keeps the plan above at a period of 8.0 ns, with the same uncertainty,
+derates, scan flops and clock gates.
+
+- The recursions keep their cycles: the ACS takes one symbol a cycle with all 8 states, and a decision reaches
+  the rotated metrics in at most 4 cycles. Only exactly equivalent rewrites shorten them: the ACS tests the zero
+  of each metric difference beside its sum, and the loop filter is one carry-save sum and one adder
+  (doc/algorithm.rst).
+- The multiplier bank and the search lanes each take one operand stage, which costs three and two cycles a window
+  (above), and leave every product the same.
+- The SRAM read paths stay registered at the pin. At 8.0 ns they keep about 0.26 ns, so the plan clocks every SRAM
+  clock pin no later than its output registers. The grade's layouts miss that for two of the partition's SRAMs:
+  ``u_bm``'s clock pin arrives 0.199 ns and ``u_surv``'s 0.066 ns after the earliest of their output registers, as
+  in release 1.2 (0.157 and 0.148 ns), and the read from ``u_bm`` is the partition's worst path at +0.225 ns
+  (runs/r16_grade125.rst, SRAM clock arrival).
+- A partition port path keeps 8.0 - 0.25 - 5.5 = 2.25 ns inside, and a hop between two partitions then has
+  8.0 - 0.25 - 2 x 2.25 = 3.25 ns for the top's wire and the offset between the taps. On the grade layouts the
+  worst hop used 4.15 ns of its 7.75 ns, about 1.8 ns on each partition's side and 0.55 ns on the top's, so any
+  outside budget from 2.36 to 5.94 ns holds on both sides, and the release's 5.5 ns stays (doc/budgets.rst,
+  Speed grade; runs/r16_grade125.rst).
+- The stream ports keep the budgets of 3.5 ns (``s_axis_*``) and 4.3 ns (``m_axis_*``) from the mean arrival at the
+  top's registers. ``m_axis_tready`` drives only the output register slice's read side, and the input decisions
+  are computed from registers for each value of ``s_axis_tvalid`` and ``s_axis_tlast`` and selected last.
+- ``part_id`` is a static strap: a false path to ``clk`` in the grade's partition constraints, shown on the flat
+  netlist to be tied in every partition with no timed path through it.
+
 Scan and test
 -------------
 

@@ -7,6 +7,11 @@ patches (patches/grade125) are applied. Its settings live in flow/grade125/LEVEL
 which only the grade's stages read (``FLOW_VARIANT=grade125``, flow/grade125/run.tcl), and its layouts in
 build/grade125/LEVEL.
 
+Verdict: SIGNOFF PASS at ``demod_part_grade125`` and ``neiva_demod_grade125`` in the record and release runs, and in
+one ``make signoff-grade125`` from a fresh clone of 5bb9b0c with every own check passing (the release commit).
+One clock target of the plan stays open: two of the partition's SRAMs are clocked after the earliest of their
+output registers (SRAM clock arrival, below).
+
 Releases 1.2 and 1.3 unchanged
 ------------------------------
 
@@ -22,7 +27,8 @@ release 1.3 (runs/r15_compact.rst), the script printed::
     PASS: release stage inputs: 26 stamps unchanged
 
 In the work tree the release half also passes (31 stamps), and the compact half reports the compact partition's
-7_groute, whose hook's comment was corrected in 94b0ad3 after that build folder was made.
+7_groute, whose hook's comment was corrected in 94b0ad3 after that build folder was made. In a clone of 5bb9b0c,
+with the grade top's tree and ECO settings in (below), the same two comparisons printed the same two PASS lines.
 
 Outline and pins
 ----------------
@@ -36,7 +42,8 @@ with release 1.2's::
     footprint: PASS: die 3830.400 x 3065.580 um and 190 signal pins equal in build/grade125/neiva_demod/5_place.footprint.def and build/eco/neiva_demod/final.def
 
 Given the compact partition's 62% outline, the comparison fails (``make grade125-footprint-fails``: 153
-differences).
+differences). On the final layouts of both levels (the top's second run), ``make grade125-footprint`` passes in the
+same way: the same die and 152 and 190 signal pins equal to release 1.2's final DEFs.
 
 Placed trial
 ------------
@@ -339,18 +346,16 @@ release 1.2's module ran 30 minutes without an answer, and only a simulation of 
 (0 mismatches; 623,487 with one carry dropped). With no proof it is not an exactly equivalent rewrite by the
 grade's rule, and the routed partition met timing without it, so it was not applied.
 
-Top flow
---------
+Top flow, first run
+-------------------
 
 The top ran on the views of the routed grade partition (``make grade125-neiva_demod``), with the compact
 derivative's tree and sizing hooks. Its H-tree set the tap delay at 8 buffers, with the top's registers at 3.825
 ns and the partitions' at 3.863 ns from the clock pin at the tree stage, and 85 hold buffers (1.04% of the cell
 area). Placement, the tree stage and global routing ended with no negative slack after repair. The ECO stage read
-+0.317 ns setup and +0.025 ns hold as routed, trimmed nothing at the taps, added 131 cells and ended at +0.250 /
-+0.036 ns.
-
-.. image:: img/grade125_block.png
-   :width: 600
++0.317 ns setup and +0.025 ns hold as routed, took two delay buffers out below the top's tap (its registers were
+2.889 ns below the tap on the routed wires against the partitions' 2.634 ns), added 131 cells and ended at +0.250
+/ +0.036 ns.
 
 The first sizing stage gave no result. Its hook, carried from the compact top, counts and repairs slew and
 capacitance after the extraction, but the grade's sizing script reads the SDC only after that extraction, so the
@@ -392,6 +397,13 @@ The mutant survivors are release 1.2's four (4, 7, 16 and 24) and one in control
 stuck at 0). The rtl check's proof leaves 178 of 21,308 compare points, the rotated metrics ``u_acs.rotated_*``, on
 20,000 random cycles, as release 1.2's left the ACS path metrics.
 
+``signoff run signoff/demod_part_grade125.toml --release --out build/signoff/demod_part_grade125.release`` on the
+same files (4 jobs, 29 minutes beside the top's flow and a fresh-clone build) then gave::
+
+    SIGNOFF PASS demod_part_grade125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with record 16 of 16 (every figure equal to the record run's) and DRC 3 of 3.
+
 Flat timing, first run
 ----------------------
 
@@ -419,17 +431,256 @@ in both modes at the slow corner, so the top's tree must be balanced again (belo
 ``make grade125-static-strap`` on the same netlists: every ``part_id`` pin tied and no timed path through them in
 either mode, and the check fails with one bit driven from ``s_axis_tvalid``.
 
+Top tree balanced again
+-----------------------
+
+The early end of the top's own tree was the candidate queue's head descriptor, 48 registers behind the queue's
+head clock gate (``u_cand_queue.u_head_gate``) on eight leaf nets, at 3.481 to 3.488 ns; the next registers came
+at 3.706 ns and the latest, in the ring node's counters, at 4.007 ns (the flat timing's mid arrivals). The leaf
+balance of the tree stage (flow/lib/cts.tcl) gives a leaf buffer to each register group more than a window (0.35
+ns at the top) ahead of the latest, judged on the stage's estimate, which takes every clock net at TopMetal2. The group means of that
+estimate and of the routed database, compared net by net on the first top, show the error:
+
+======================================  ===================  ===================  =========
+groups                                  estimate (ns)        routed (ns)          added
+======================================  ===================  ===================  =========
+8 leaf nets behind the head gate        3.605 to 3.610       3.656 to 3.668       0.05
+115 free leaf nets                      3.796 to 3.932       3.893 to 4.207       0.08 to 0.28
+======================================  ===================  ===================  =========
+
+(late arrivals at the slow corner, from a session that loaded each database with the stage's own settings.) At
+the estimate the head groups were 0.32 ns ahead of the latest, inside the window; routed they were 0.55 ns ahead.
+The grade's clock settings (flow/grade125/neiva_demod/clock.tcl, d618336) read the release's and narrow the window
+to 0.15 ns, so that the routed spread is at most the window plus the 0.23 ns by which the estimate's error
+differed (its comment gives the least addition as 0.09 ns, where the table's 0.084 ns rounds to 0.08). The tree stage then gave the eight head groups two leaf buffers each (16 in all, in two passes) and no
+other group one; the tap delay stayed at 8 buffers, with the top's registers at 3.835 ns against the partitions'
+3.863 ns.
+
+From the tree on, the top was built again (``make grade125-neiva_demod``). The ECO stage read +0.423 ns and
++0.028 ns as routed, again took two delay buffers out below the tap (2.898 ns against 2.634 ns), added 128 cells
+and ended at +0.104 / +0.087 ns. The sizing stage then ended without a result after four sessions, with 2, 2, 1
+and 2 capacitance violations: each round's ``repair_design`` put wire buffers (``sg13g2_buf_1``, limit 0.30 pF) on the
+candidate queue's two-pin nets of about 1,500 um along the spine, and the reroute brought them to 0.38 and 0.39 pF. The grade's ECO settings (flow/grade125/neiva_demod/eco.tcl, 5bb9b0c) read the release's and
+widen the capacitance margin from 20% to 50%. Run again from the ECO stage, that margin did not keep the wire
+buffers under their limit: the ECO stage (+0.193 / +0.076 ns, 146 cells added) left 11 violations, nine of them
+wire buffers of ``sg13g2_buf_1`` on such nets at 0.31 to 0.42 pF. The sizing rounds repaired them (11, then 2,
+then none), and round 3 read +0.402 ns of setup and +0.056 ns of hold on the extracted wires of 10_size_2, the
+stage's result. The margin's comment in eco.tcl states what it was meant to do; what it did is this paragraph.
+The fresh-clone run below builds the same stages from the same files.
+
+.. image:: img/grade125_block.png
+   :width: 600
+
+Flat timing, second run
+-----------------------
+
+``make grade125-own-checks`` ran the flat timing on the final netlists and SPEF of both levels, all four partition
+contexts, three corners and both modes: 84 of 84 judgements pass.
+
+============  ================  ===============
+corner, mode  worst setup (ns)  worst hold (ns)
+============  ================  ===============
+slow, func    +0.208            +0.256
+typ, func     +1.906            +0.138
+fast, func    +2.554            +0.047
+slow, shift   +6.744            +0.256
+typ, shift    +7.219            +0.138
+fast, shift   +7.496            +0.047
+============  ================  ===============
+
+The top's own skew is now 0.405 ns at the slow corner (registers from 3.658 to 4.064 ns), 0.259 ns at typical and
+0.198 ns at fast. At the slow corner the tap spread is 71 ps, the insertion delay 4.289 ns, the block skew 0.427
+ns (0.618 ns in the first run), the partitions' skew 0.342 ns, the mean latency difference 25 ps and the latency
+window 0.405 ns. The stream ports, from the mean arrival at the top's registers, have +0.551 ns (``s_axis``
+inputs) and +1.282 ns (``m_axis_tready``) of setup. The worst setup path of the flat design is a partition's
+SRAM read (``u_part0/u_bm.u_mem`` to ``u_acs.bm_dout_q``, +0.208 ns at the slow corner, as in the first run); the
+worst hold, +0.047 ns at the fast corner, is inside the top (``u_ring_node.u_status.hold_q`` to
+``u_ring_node.frame_errors_q``), and the worst through a partition port is ``u_part3``'s ring port at +0.165 ns.
+
+The integration notes' tables for the grade (doc/integration_timing_grade125.inc) and the partition ports' slack
+table (doc/budgets_slack_grade125.inc) were written from this run by ``make grade125-integration-timing``, and its
+excerpt with every run's clock, slack and port figures is runs/r16_flat_excerpt.rst (scripts/flat_excerpt.py).
+
+Partition port budgets at 8.0 ns
+--------------------------------
+
+With 5.5 ns outside, a partition port path keeps 8.0 - 0.25 - 5.5 = 2.25 ns inside. The grade partition's own
+timing at the slow corner (its final database on the extraction that equals sign-off's) and the flat timing of
+the chain hops give the split:
+
+- Inside the partition, the worst port paths have 0.44 ns (``smp_out_*``), 0.46 ns (``smp_in_*``), 0.23 ns (scan
+  outputs), 0.49 ns (scan inputs), 0.55 ns (``idle``), 0.87 ns (``settings_valid``), 1.05 ns (``soft_ready``) and
+  1.31 ns (``soft_*``) of their 2.25 ns, so a hop's launching side uses about 1.81 ns and its capturing side
+  about 1.79 ns.
+- The flat timing's worst sample-chain hop (``u_part1`` to ``u_part2``) has +3.604 ns at the slow corner, so it
+  uses 7.75 - 3.604 = 4.15 ns of the cycle, and the top's wire with the offset between the two taps about
+  4.15 - 1.81 - 1.79 = 0.55 ns.
+- An outside budget B holds on both sides when B covers the other partition's side and the top's wire
+  (1.81 + 0.55 = 2.36 ns) and leaves this side its own (7.75 - 1.81 = 5.94 ns). Any B from 2.36 to 5.94 ns does.
+
+The release's 5.5 ns lies in that range, the grade partition was closed and signed off against it, and the flat
+timing has 3.6 ns and more of setup on every partition port group at the slow corner and 0.165 ns and more of hold
+at the fast corner (doc/budgets_slack_grade125.inc). The budgets therefore stay at 5.5 ns in mode ``func`` and
+20 ns in mode ``shift`` (doc/budgets.rst, Speed grade).
+
+Top sign-off
+------------
+
+``signoff run signoff/neiva_demod_grade125.toml --record`` on the final top (6 jobs, 49 minutes beside the own
+checks and a fresh-clone build), with the grade partition's record report in place::
+
+    SIGNOFF PASS neiva_demod_grade125: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Among the 30: levels (the partition's report says PASS), slack 39 of 39 (+0.402 ns setup at the slow corner, +0.056
+ns hold at the fast corner), clocks 16 of 16, electrical 19 of 19, DRC 3 of 3 with the kit's extra rules
+(2,935 s), LVS 12 of 12, routing, antenna, IR, power 263.9 mW on the workload, goals 3 of 3 (die area 11,742,398
+um2; 1,024 cycles a window, 122,070 bursts/s at 125 MHz against at least 122,000), bench 15 of 15, gatesim 22 of
+22, coverage, mutants, ``rtl`` 6 of 6, equiv and crossings 10 of 10. Its 17 figures were written to
+runs/signoff.csv.
+
+``signoff run signoff/neiva_demod_grade125.toml --release --out build/signoff/neiva_demod_grade125.release`` on the
+same files (6 jobs, 53 minutes beside the fresh-clone run and CI) then gave::
+
+    SIGNOFF PASS neiva_demod_grade125: 31 passed; not applicable: frozen, rebuilt, faults
+
+with record 19 of 19 (every figure equal to the record run's), levels, goals 3 of 3 and DRC 3 of 3 (3,150 s).
+
+Own checks
+----------
+
+``make grade125-own-checks`` on the grade's layouts (the hand-off views built first), every part passing:
+
+- ``scan-sim``: every chain of both levels flushed with 0 mismatches (partition chains of 868 and 869 flops and
+  254 on ``ring_clk``; top chains of 3,608 to 3,613 flops and 1,255).
+- ``four-state``: 1,313 samples after reset, 0 unknown.
+- ``flat-timing``: 84 of 84 (above).
+- ``check-tm2-spacing``: the top's 4,569 TopMetal2 shapes pass TM2.bR; the partition has none.
+- ``check-floorplan``: floorplan and scan targets met at the floorplan and after placement at both levels (the
+  partition's setting 0.52, 54.0% after placement).
+- ``check-kept-registers``: the 80 lane operand registers ``u_search.g_lane[*].d_[iq]_q`` in the partition's
+  netlist.
+- ``check-hold-buffers``: hold and delay cells 2.02% of the partition's cell area (1,221 cells) and 1.19% of the
+  top's (101 cells).
+- ``grade125-static-strap``: 8 ``part_id`` pins tied and no timed path through them, modes ``func`` and ``shift``.
+- ``equiv-stream-in`` (109 registers in each design) and ``grade125-equiv-rtl`` (``viterbi_acs`` and
+  ``phase_loop`` against release 1.2's): EQUIV PASS.
+
+On the same final layouts ``flat-timing-fails`` (tap spread limit at 1 ps and 1 ns asked at the stream ports:
+the typical run fails on both) and ``grade125-static-strap-fails`` (one ``part_id`` bit of ``u_part0`` driven
+from ``s_axis_tvalid``: no tie cell, and 23 timed paths through it in mode ``func``) failed as they must. The
+other checks' failing cases (``make own-checks-fail``, ``equiv-stream-in-fails``, ``grade125-equiv-rtl-fails``)
+ran when each check was written and were not run again on these layouts.
+
+SRAM clock arrival
+------------------
+
+The plan asks that each SRAM clock pin arrive no later than the registers that take its outputs, since the read
+paths keep only about 0.26 ns at 8.0 ns. ``make grade125-final-groups`` measures it at the slow corner on each
+level's final database (flow/grade125/sram_clock.tcl: late arrivals, on the extraction that equals sign-off's; a
+register counts when it loads a DOUT pin straight or through at most two cells). In the partition:
+
+===================  ===================  ==============================  ====================================
+SRAM port            clock pin (ns)       output registers (ns)           pin minus earliest register (ns)
+===================  ===================  ==============================  ====================================
+``u_bm`` A           3.078 (3.072)        2.878 to 3.169, 96              +0.199 (+0.157)
+``u_surv`` A         3.078 (3.071)        3.011 to 3.020, 16              +0.066 (+0.148)
+``u_smp_a`` B        3.068 (3.023)        3.161 to 3.185, 32              -0.093 (-0.037)
+``u_smp_b`` B        3.011 (3.097)        3.044 to 3.172, 32              -0.034 (-0.068)
+===================  ===================  ==============================  ====================================
+
+(release 1.2's partition in brackets.) The target is missed at ``u_bm`` and ``u_surv``, by 0.199 ns and 0.066 ns:
+both SRAMs hang on the partition's tree where some of their output registers are clocked earlier, as in release
+1.2. The cost shows in the partition's worst path, the read from ``u_bm`` (``A_DOUT[46]`` to
+``u_acs.bm_dout_q[47]``) at +0.225 ns, which sign-off and the flat timing (+0.208 ns in ``u_part0``) pass. At the
+top, ``u_cand``'s and ``u_softq``'s clock pins arrive 1.035 and 1.190 ns ahead of their output registers (0.793 and
+1.030 ns in release 1.2). The partition's tree was not
+built again for it, because that would take the partition, both sign-offs and the top through the whole flow
+again; it stays open for the grade (What is open, below).
+
+Before and after
+----------------
+
+Sign-off figures of both levels, from the record runs' reports (release 1.2: build/signoff/demod_part_eco and
+build/signoff/neiva_demod_eco of the ``make signoff`` run in runs/r14_settings_eco.rst, whose figures equal its
+rows in runs/signoff.csv), written by scripts/signoff_compare.py. Release 1.2 is timed at 8.695 ns and the grade
+at 8.0 ns. TNS is 0 in every mode and corner of all four, since no slack is negative.
+
+.. include:: r16_compare_demod_part.inc
+
+.. include:: r16_compare_neiva_demod.inc
+
+The other figures, from the flat timing of each release's layouts at the slow corner (release 1.2:
+build/eco/flat of ``make eco-own-checks``), the path groups on the final databases (``make grade125-final-groups``:
+the trial's groups on the extraction that equals sign-off's, release 1.2's layouts at their own period), the hold
+cell check and the benches:
+
+================================================  ======================  ======================
+figure                                            release 1.2 (8.695 ns)  grade (8.0 ns)
+================================================  ======================  ======================
+SRAM read, partition, worst setup                 +0.954 ns               +0.225 ns
+SRAM read, top                                    above +1.5 ns           above +1.5 ns
+``s_axis`` inputs from the top registers' mean    +0.470 ns               +0.551 ns
+``m_axis_tready`` from the top registers' mean    +0.388 ns               +1.282 ns
+flat worst setup / hold, slow corner              +0.388 / +0.164 ns      +0.208 / +0.256 ns
+flat worst hold, fast corner                      +0.067 ns               +0.047 ns
+tap spread                                        67 ps                   71 ps
+insertion delay                                   4.223 ns                4.289 ns
+skew in a partition / the top / the block         0.386 / 0.411 / 0.537   0.342 / 0.405 / 0.427
+mean latency difference / latency window          0.039 / 0.470 ns        0.025 / 0.405 ns
+hold and delay cells, partition / top             1.89% / 1.47%           2.02% / 1.19%
+window cycles, partition bench / top bench        3,714 / 3,857           3,719 / 3,863
+window interval, block rate                       1,024, 112,305 /s       1,024, 122,070 /s
+================================================  ======================  ======================
+
+Run time: one ``make signoff-grade125`` from an empty build folder took 200 minutes (below), against 237 minutes for
+release 1.2's clean ``make signoff`` (doc/releases.rst, Release 1.2) and 264 minutes for release 1.3's
+``make signoff-compact`` (runs/r15_compact.rst), each beside other runs.
+
+One make signoff-grade125 from a fresh clone
+--------------------------------------------
+
+``make signoff-grade125`` ran once, in one invocation, in a fresh clone of 5bb9b0c with an empty build folder and
+the default ``SIGNOFF_JOBS=8`` and ``SIGNOFF_RECORD=--record``, at a lower priority beside the work tree's top
+flow, both ``--release`` runs and the top's record run, the own checks and one ``.ci/run``. (A first clone of
+d618336 was stopped in the partition's placement when the top's sizing stage failed in the work tree, and the
+clone was made again after 5bb9b0c.) It ended after 200 minutes 37 seconds with::
+
+    SIGNOFF PASS demod_part_grade125: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS neiva_demod_grade125: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    signoff: demod_part_grade125 exit status 0
+    signoff: neiva_demod_grade125 exit status 0
+    signoff: grade125-own-checks exit status 0
+
+(lock is not applicable in a clone with no locked folder beside it, and record since it records.) The own checks
+passed with the flat timing at 84 of 84 judgements, and the clone's runs/signoff.csv after both record runs equals
+the committed one. Its top went through the same tree, ECO and sizing rounds as the work tree's (16 leaf buffers;
+11, 2 and no violations; +0.402 / +0.056 ns).
+
+``scripts/same_layouts.py`` on the work tree's record reports: the top's database, netlist and GDS equal those that
+sign-off read (4 of 4, the GDS shape for shape). For the partition the netlist and the GDS (shape for shape) are
+equal, but ``final.odb`` differs in bytes, so the script fails there. The partition's databases are byte-equal up
+to placement and differ from the tree stage on (at 6_cts.odb in 9 bytes, inside the records of three tree delay
+buffers, ``delaybuf_56_clk`` to ``delaybuf_58_clk``, whose locations, cells and placement status read through
+OpenDB are equal in both). Everything written from them is byte-equal: final.def, final.v, final_pg.v and final.sdc of both levels, the
+partition's Liberty views at the three corners and final.spef apart from its date line. The clone's sign-off runs, which
+read its own final.odb, gave the same figures as the work tree's. The layouts that were signed off are therefore
+the ones that the clone builds, though the partition's database file is not byte for byte the same.
+
+What was not run
+----------------
+
+- The failing cases of the own checks other than ``flat-timing-fails`` and ``grade125-static-strap-fails`` were
+  not run again on the final layouts (they ran when each check was written).
+- No formal proof covers patches 0005 and 0006 (the bank and lane operand stages); they are checked by the
+  benches, a random comparison and a lockstep run (RTL changes, above).
+- The rotation rewrite was not applied (Partition flow, above).
+- The ECO stage's 50% capacitance margin did not do what it was set for (Top tree balanced again); the sizing
+  rounds repaired what it left.
+
 What is open
 ------------
 
-- The top's own tree skew, 0.526 ns against 0.5 ns in the flat timing. The top's layout is not final until it is
-  balanced; its early and late registers are to be found from the flat report and evened out at the tree stage.
-- The top's sign-off record run (``signoff run signoff/neiva_demod_grade125.toml --record``) was started before the
-  partition's run had ended, so its power, IR and levels checks found no partition report.json and could not run.
-  The other 27 checks passed, DRC 3 of 3 and goals 3 of 3 among them (the block rate at 125 MHz passes with 1,024
-  cycles a window), and its figures were not committed, since the top's tree is to change. No ``--release`` run has
-  been made at either level.
-- The partition port budgets derived again for 8.0 ns from the flat timing of the chain hops, the grade's
-  integration tables (``make grade125-integration-timing``), the own checks as a whole (scan shift, four-state
-  run, TM2.bR, floorplan, lane registers, hold cells) and one ``make signoff-grade125`` from a fresh clone.
-- The before-and-after table against release 1.2 for both levels, to be completed from the top's sign-off.
+- The clock plan's SRAM target is missed in the grade partition: ``u_bm``'s clock pin arrives 0.199 ns and
+  ``u_surv``'s 0.066 ns after the earliest of their output registers (SRAM clock arrival, above). Timing passes
+  with it (+0.225 ns at sign-off). The fix is at the partition's tree stage: the early output registers of those
+  two SRAMs, or the SRAMs' clock pins, balanced as the gated branches are.

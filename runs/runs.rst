@@ -315,3 +315,70 @@ corners. Overflow and DRC are not measured before routing.
      - n/a
      - partition 852,993 um2 of cells after scan replacement, 52.0% at the floorplan on release 1.2's core;
        outline and pins equal to release 1.2's
+   * - r16_grade125 (placed gate)
+     - both
+     - placement at 8.0 ns with patches 0001 to 0006, after placement repair
+     - +0.132 (partition), +0.394 (top)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - partition 870,976 um2 of cells after scan replacement (18,627 um2 added), 52.7% at the floorplan
+   * - r16_grade125 (routed trial)
+     - demod_part
+     - patches 0001 to 0005 to the ECO stage (route0 database)
+     - -0.101 (lane products), flow's extraction
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - called for the lane operand stage (0006)
+   * - r16_grade125 (partition)
+     - demod_part
+     - GDS and views with 0001 to 0006; ``signoff run --record`` then ``--release``
+     - +0.225, sign-off
+     - 0
+     - +0.091 (fast), sign-off
+     - 0
+     - 0 (sign-off decks, 3 of 3)
+     - 990,753 um2 of cells, 57.3%; SIGNOFF PASS in both runs
+   * - r16_grade125 (top, first run)
+     - neiva_demod
+     - GDS; flat timing 82 of 84
+     - +0.395 (top), flow's extraction; +0.208 (flat)
+     - 0
+     - +0.048 (top); +0.057 (flat, fast)
+     - 0
+     - n/a
+     - the top's own skew 0.526 ns against 0.5 ns in the flat timing: the tree was balanced again
+   * - r16_grade125 (top, second run)
+     - neiva_demod
+     - from the tree stage with the leaf window at 0.15 ns, and from the ECO stage with a 50% capacitance margin;
+       GDS; flat timing 84 of 84
+     - +0.402 (top), flow's extraction; +0.208 (flat)
+     - 0
+     - +0.056 (top); +0.047 (flat, fast)
+     - 0
+     - see the sign-off rows
+     - the top's own skew 0.405 ns, block skew 0.427 ns (slow)
+   * - r16_grade125 (top sign-off)
+     - neiva_demod
+     - ``signoff run --record`` then ``--release`` on the second top, with the grade partition's report
+     - +0.402, sign-off
+     - 0
+     - +0.056 (fast), sign-off
+     - 0
+     - 0 (sign-off decks, 3 of 3)
+     - 138,072 um2 of cells; SIGNOFF PASS in both runs; 1,024 cycles a window, 122,070 bursts/s
+   * - r16_grade125 (fresh clone)
+     - both
+     - ``make signoff-grade125`` from a fresh clone of 5bb9b0c with an empty build folder: both grade levels to GDS,
+       their sign-off with ``--record`` and the own checks, 200 minutes beside other runs
+     - +0.225 (partition), +0.402 (top), sign-off; +0.208 (flat)
+     - 0
+     - +0.091 (partition), +0.056 (top), sign-off; +0.047 (flat, fast)
+     - 0
+     - 0 (sign-off decks at both levels)
+     - SIGNOFF PASS at both grade levels, every own check passing; top database, netlists and GDS equal to the
+       signed-off ones, the partition's netlists, DEF, views and GDS equal and its .odb file different in bytes
+       (runs/r16_grade125.rst)

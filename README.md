@@ -54,11 +54,16 @@ Figures of the targets table) says why.
 
 | Release | What it is | Commit | Verdict | Record |
 |---|---|---|---|---|
-| 1.4 | 125 MHz speed grade of release 1.2 on its outline and pins (patches/grade125) | in progress | not signed off: both levels laid out at 8.0 ns, partition `--record` SIGNOFF PASS, top and release runs pending | [runs/r16_grade125.rst](runs/r16_grade125.rst) |
+| 1.4 | 125 MHz speed grade of release 1.2 on its outline and pins (patches/grade125) | 5bb9b0c | SIGNOFF PASS at both grade levels (record and release runs, and one `make signoff-grade125` from a fresh clone); one clock target open (below) | [runs/r16_grade125.rst](runs/r16_grade125.rst) |
 | 1.3 | compact derivative: release 1.2's design laid out again at 62% starting utilization | 94b0ad3 | SIGNOFF PASS at both compact levels (record and release runs, and one `make signoff-compact` from a fresh clone) | [runs/r15_compact.rst](runs/r15_compact.rst) |
 | 1.2 | the settings reload fix, as an ECO on both release 1.1 databases | 273ad9d | SIGNOFF PASS at both ECO levels (record and release runs, and one `make signoff` from a fresh clone) | [runs/r14_settings_eco.rst](runs/r14_settings_eco.rst) |
 | 1.1 | release 1.0's layouts, with the partition's own bench and antenna areas in the abstracts | c3ca692 | SIGNOFF PASS at both levels with the release bars, and in one `make signoff` from a fresh clone | [runs/r13_release_1_1.rst](runs/r13_release_1_1.rst) |
 | 1.0 | the first release build of both levels | 14df40b | not signed off: SIGNOFF FAIL on the partition's mutant score (24 of 30 against 26) and on the top's levels check with it | [runs/r12_release.rst](runs/r12_release.rst) |
+
+Open in release 1.4: the clock plan asks that each SRAM clock pin arrive no later than its output registers, and in
+the grade partition `u_bm`'s arrives 0.199 ns and `u_surv`'s 0.066 ns after the earliest of theirs, as in release
+1.2 (0.157 and 0.148 ns). Timing passes with it: the read from `u_bm` is the partition's worst path at +0.225 ns
+(runs/r16_grade125.rst, SRAM clock arrival).
 
 ## What the checks leave out
 
@@ -107,6 +112,7 @@ the design off.
 | `make grade125-trial` | both grade levels placed and timed at the slow corner by path group, with the ACS and phase-loop stages alone (`build/grade125/LEVEL/trial.rpt`) |
 | `make grade125-equiv-rtl`, `make equiv-stream-in` | the grade's ACS and phase-loop modules and its stream-input logic proved equal to release 1.2's (each with a `-fails` target) |
 | `make grade125-footprint` | the grade's outline and signal pins compared with release 1.2's final DEFs |
+| `make grade125-integration-timing`, `make grade125-final-groups` | from the grade's flat timing, its integration tables (doc/integration_timing_grade125.inc) and partition port slack table (doc/budgets_slack_grade125.inc); the trial's path groups on the final databases of the grade and of release 1.2, on the extraction that equals sign-off's (`build/*/LEVEL/final_groups.rpt`) |
 | `make release-stage-inputs` | `scripts/release_stage_inputs.sh` on the release and the compact layouts |
 | `scripts/release_stage_inputs.sh` | writes every release stage stamp again from the working tree and fails if any differs from the last release build's |
 | `make eco-src`, `make eco-synth` | the release RTL and benches copied to `build/eco/src` with the patches of eco/ applied (a patch that needs fuzz or offset fails), the copy synthesized, and each level's equivalence reference (the release synthesis with the same patch, scripts/eco_netlist_patch.py) |
@@ -131,7 +137,10 @@ From a clean clone with an empty home folder, `.ci/run` took 9 minutes 12 second
 36 seconds, while other OpenROAD runs shared the machine (one to four cores). With every release 1.3 addition in
 (commit 005c331), it took 11 minutes 41 seconds while the partition sign-off runs of two fresh-clone runs
 (runs/r15_compact.rst) shared the machine. With every release 1.4 addition in (commit 025d286), it took 19 minutes
-57 seconds while the grade partition's detailed routing and ECO stage (8 threads) shared the machine.
+57 seconds while the grade partition's detailed routing and ECO stage (8 threads) shared the machine, and at
+commit 326c46c 19 minutes 13 seconds beside a fresh-clone `make signoff-grade125` (its partition's sign-off run and
+own checks) and the grade top's `--release` run.
 
 Build products go to `build/`, which may be a link to a cache folder. From an empty build folder, `make signoff`
-took 237 minutes in release 1.2's clean run (doc/releases.rst, Release 1.2, Sign-off).
+took 237 minutes in release 1.2's clean run (doc/releases.rst, Release 1.2, Sign-off), and `make signoff-grade125`
+200 minutes (runs/r16_grade125.rst).
