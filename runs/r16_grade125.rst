@@ -682,5 +682,13 @@ What is open
 
 - The clock plan's SRAM target is missed in the grade partition: ``u_bm``'s clock pin arrives 0.199 ns and
   ``u_surv``'s 0.066 ns after the earliest of their output registers (SRAM clock arrival, above). Timing passes
-  with it (+0.225 ns at sign-off). The fix is at the partition's tree stage: the early output registers of those
-  two SRAMs, or the SRAMs' clock pins, balanced as the gated branches are.
+  with it (+0.225 ns at sign-off). Both SRAMs hang on one chain of nine delay buffers (``delaybuf_0_clk`` to
+  ``delaybuf_8_clk``, sg13g2_buf_16) that the tree builder put in to meet the registers' latency, and the one
+  output register traced (``u_acs.bm_dout_q[47]``, on the worst path) is clocked behind the detection clock gate
+  (``u_cg_det``). The tree stage's own estimate cannot steer a fix: on the same partition it read the four SRAM
+  pins 0.088 ns (``u_bm``), 0.096 ns (``u_surv``), 0.190 ns (``u_smp_a``) and 0.271 ns (``u_smp_b``) after their
+  earliest output registers, against +0.199, +0.066, -0.093 and -0.034 ns routed (a copy of
+  flow/grade125/sram_clock.tcl that loads 6_1_tree with placement parasitics, run once and not committed). A fix
+  would take buffers out of that chain on the routed arrivals, in the ECO stage as the top's tap trim does; about
+  three (0.1 ns each) would bring ``u_bm`` 0.1 ns ahead. Not tried: it rebuilds the partition from its ECO stage
+  and both levels' sign-off.
