@@ -137,9 +137,10 @@ From a clean clone with an empty home folder, `.ci/run` took 9 minutes 12 second
 36 seconds, while other OpenROAD runs shared the machine (one to four cores). With every release 1.3 addition in
 (commit 005c331), it took 11 minutes 41 seconds while the partition sign-off runs of two fresh-clone runs
 (runs/r15_compact.rst) shared the machine. With every release 1.4 addition in (commit 025d286), it took 19 minutes
-57 seconds while the grade partition's detailed routing and ECO stage (8 threads) shared the machine, and at
+57 seconds while the grade partition's detailed routing and ECO stage (8 threads) shared the machine, at
 commit 326c46c 19 minutes 13 seconds beside a fresh-clone `make signoff-grade125` (its partition's sign-off run and
-own checks) and the grade top's `--release` run.
+own checks) and the grade top's `--release` run, and at commit 45ba45d 19 minutes 49 seconds with no other long run
+on the machine.
 
 Build products go to `build/`, which may be a link to a cache folder. From an empty build folder, `make signoff`
 took 237 minutes in release 1.2's clean run (doc/releases.rst, Release 1.2, Sign-off), and `make signoff-grade125`
