@@ -103,7 +103,7 @@ grade125-integration-timing:
 # The project's own checks on the grade layouts, with the static strap check and the stream-input proof.
 .PHONY: grade125-own-checks
 grade125-own-checks: handoff-grade125
-	+$(GRADE_MAKE) -k $(OWN_CHECKS) grade125-static-strap
+	+$(GRADE_MAKE) -k $(OWN_CHECKS) grade125-static-strap grade125-sram-clock
 	$(MAKE) --no-print-directory equiv-stream-in grade125-equiv-rtl
 
 # SIGN-OFF
@@ -147,8 +147,8 @@ $(BUILD_DIR)/%/trial.rpt: $(BUILD_DIR)/%/5_place.odb flow/grade125/trial.tcl flo
 # registers (flow/grade125/sram_clock.tcl). FINAL_GROUPS_RUNNER is the runner of the level's
 # flow; it is the grade's own here, and the release's for release 1.2's layouts.
 FINAL_GROUPS_RUNNER ?= $(OPENROAD)
-$(BUILD_DIR)/%/final_groups.rpt: $(BUILD_DIR)/%/final.odb flow/grade125/trial.tcl flow/grade125/sram_clock.tcl flow/lib/correlate.tcl \
-  flow/lib/common.tcl
+$(BUILD_DIR)/%/final_groups.rpt: $(BUILD_DIR)/%/final.odb flow/grade125/trial.tcl flow/grade125/sram_clock.tcl \
+  flow/grade125/sram_registers.tcl flow/lib/correlate.tcl flow/lib/common.tcl
 	BLOCK=$* CORRELATE_STAGE=final CORRELATE_CORNER=slow PARTITION_VIEWS=$(PARTITION_VIEWS) $(FINAL_GROUPS_RUNNER) \
 	  flow/lib/correlate.tcl > $(BUILD_DIR)/$*/final_groups_extract.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/$*/final_groups_extract.log; exit 1; }
@@ -161,6 +161,13 @@ $(BUILD_DIR)/%/final_groups.rpt: $(BUILD_DIR)/%/final.odb flow/grade125/trial.tc
 	grep -h '^correlate:' $(BUILD_DIR)/$*/final_groups_extract.log | tee $@
 	grep -h '^trial:' $(BUILD_DIR)/$*/final_groups.log | tee -a $@
 	grep -h '^sram clock:' $(BUILD_DIR)/$*/sram_clock.log | tee -a $@
+
+# SRAM CLOCK
+# Each SRAM port clocked no later than the earliest register that takes its outputs (the plan's clock target for the
+# grade), at both levels, from the port lines of flow/grade125/sram_clock.tcl in each final_groups.rpt.
+.PHONY: grade125-sram-clock
+grade125-sram-clock: $(BUILD_DIR)/demod_part/final_groups.rpt $(BUILD_DIR)/neiva_demod/final_groups.rpt scripts/check_sram_clock.py
+	scripts/check_sram_clock.py $(BUILD_DIR)/demod_part/final_groups.rpt $(BUILD_DIR)/neiva_demod/final_groups.rpt
 
 # STATIC STRAP
 # Every partition's part_id pin tied at the top and no timed path through it, in both modes, on the final netlists.
@@ -223,6 +230,14 @@ grade125-final-groups:
 	  grep -h '^trial:' $$dir/final_groups.log | tee -a $$dir/final_groups.rpt; \
 	  grep -h '^sram clock:' $$dir/sram_clock.log | tee -a $$dir/final_groups.rpt; \
 	done
+
+# With release 1.2's layouts, whose u_bm and u_surv are clocked 0.157 and 0.148 ns after their earliest output
+# registers, the SRAM clock check must fail on those two ports.
+.PHONY: grade125-sram-clock-fails
+grade125-sram-clock-fails: grade125-final-groups
+	! scripts/check_sram_clock.py $(ECO_DIR)/demod_part/final_groups.rpt > $(GRADE_DIR)/sram_clock_fails.log
+	grep -E '^FAIL: sram clock: .*: 2 of 4 SRAM ports clocked after .*u_bm.u_mem A_CLK.*u_surv.u_mem A_CLK' \
+	  $(GRADE_DIR)/sram_clock_fails.log
 
 # RELEASE STAGE INPUTS
 # The grade's files must leave every stage of releases 1.2 and 1.3 as it is: each stamp of the release and compact
