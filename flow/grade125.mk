@@ -135,6 +135,15 @@ ifeq ($(FLOW_VARIANT),grade125)
 # place of release 1.2's reference-select register.
 KEPT_REGISTERS := 'u_search\.g_lane\[[0-9]+\]\.d_[iq]_q' 80
 
+# TOP STAGES ON THE PARTITION'S VIEWS
+# The top's placement, tree, global route, ECO and sizing stages time the partitions by their Liberty views, but
+# the release's stage rules list the views only at the link (and the tree its latency file). When the grade
+# partition was built again from its ECO stage (runs/r17_sram_clock.rst) its views changed and its LEF did not: the
+# top's link ran again, its netlist and tree came out the same, and no later stage ran, so the top's layout stayed
+# the one made on the old views. In the grade every such stage lists the views among its inputs. The release's and
+# the compact derivative's stage inputs stay as they are, since this make alone reads these lines.
+$(foreach stage,5_place 6_cts 7_groute 9_eco 10_size,$(eval $(BUILD_DIR)/neiva_demod/$(stage).stamp: $(PARTITION_VIEW_FILES)))
+
 $(BUILD_DIR)/%/trial.rpt: $(BUILD_DIR)/%/5_place.odb flow/grade125/trial.tcl flow/lib/common.tcl
 	BLOCK=$* STAGE=5_place PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/grade125/trial.tcl > $(BUILD_DIR)/$*/trial.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/$*/trial.log; exit 1; }
