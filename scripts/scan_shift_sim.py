@@ -2,6 +2,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -336,8 +337,10 @@ def main():
         digest = subprocess.run(["md5sum", *sources], capture_output=True, text=True, check=True).stdout
         digest_file = os.path.join(work, "obj", "sources.md5")
         if not (os.path.isfile(binary) and os.path.isfile(digest_file) and open(digest_file).read() == digest):
-            if os.path.isfile(digest_file):
-                os.remove(digest_file)
+            # From an empty folder: objects left by an earlier netlist, split into other files, were linked
+            # beside the new ones once (undefined Vdemod_part___024root___ctor_var_reset_3 after the grade
+            # partition was built again).
+            shutil.rmtree(os.path.join(work, "obj"), ignore_errors=True)
             # A level with partitions builds the partition once, as a hierarchical block.
             options = []
             if partitions:
