@@ -154,12 +154,14 @@ outside in mode ``func``, 20 ns in mode ``shift``, 0 ns minimum. ``part_id`` is 
 path to ``clk`` and its 40 ns bound into ``ring_clk``. A port path inside the partition then keeps
 8.0 - 0.25 - 5.5 = 2.25 ns.
 
-The budgets were derived again from the grade layouts (runs/r16_grade125.rst, Partition port budgets at 8.0 ns).
-Inside the grade partition the worst sample-chain port paths use about 1.81 ns (``smp_out_*``) and 1.79 ns
-(``smp_in_*``) of their 2.25 ns at the slow corner, and the flat timing's worst hop (``u_part1`` to ``u_part2``)
-uses 4.15 ns of the 7.75 ns, which leaves about 0.55 ns for the top's wire and the offset between the two taps.
-An outside budget holds on both sides of such a hop from 1.81 + 0.55 = 2.36 ns up to 7.75 - 1.81 = 5.94 ns; 5.5 ns
-lies in that range and is the one that the grade partition was closed and signed off against, so it stays. The
-other port groups have more room on both sides (the table below).
+The budgets were derived again from the grade layouts (runs/r16_grade125.rst, Partition port budgets at 8.0 ns),
+and once more on the layouts with the partition's SRAM clock chains trimmed (runs/r17_sram_clock.rst), which the
+table below shows. Inside the grade partition the worst sample-chain port paths use about 1.82 ns (``smp_out_*``)
+and 1.78 ns (``smp_in_*``) of their 2.25 ns at the slow corner, and the flat timing's worst hop (``u_part1`` to
+``u_part2``) uses 4.15 ns of the 7.75 ns, which leaves about 0.55 ns for the top's wire and the offset between the
+two taps. An outside budget holds on both sides of such a hop from 1.82 + 0.55 = 2.37 ns up to
+7.75 - 1.82 = 5.93 ns (2.36 to 5.94 ns on the first grade layouts); 5.5 ns lies in that range and is the one that
+the grade partition was closed and signed off against, so it stays. The other port groups have more room on both
+sides (the table below).
 
 .. include:: budgets_slack_grade125.inc

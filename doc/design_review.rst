@@ -8,8 +8,8 @@ settings reload fix (B-1, found by the release 1.1 partition bench) gave six mor
 that of the ECO layouts, signed off as release 1.2 (runs/r14_settings_eco.rst). A reading of the plan for the compact
 derivative of release 1.3 gave four more (D-1 to D-4), whose status is that of the compact layouts
 (runs/r15_compact.rst). A reading of the plan for the 125 MHz speed grade of release 1.4 gave five more (G-1 to
-G-5), whose status is that of the grade's runs (runs/r16_grade125.rst). Bench runs are named by their ``+test``
-argument.
+G-5), whose status is that of the grade's runs (runs/r16_grade125.rst, runs/r17_sram_clock.rst). Bench runs
+are named by their ``+test`` argument.
 The status column gives the state after the release 1.1 sign-off (runs/r13_release_1_1.rst), on the layouts of
 the release run (runs/r12_release.rst), with the top's bench at 15 of 15 items passed and the partition's own
 bench (tb/demod_part_tb.sv) at 14 of 14.
@@ -313,7 +313,9 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
        0002, proved equal to release 1.2's); placed gate met at +0.132 ns (partition, with 0001 to 0006) and
        +0.394 ns (top). Signed off at 8.0 ns: partition +0.225 / +0.091 ns, top +0.402 / +0.056 ns (SIGNOFF PASS,
        record and release runs); on the final partition the ACS recursion alone keeps +0.429 ns and its worst
-       stage (decision hold and best state) +0.251 ns (runs/r16_grade125.rst)
+       stage (decision hold and best state) +0.251 ns (runs/r16_grade125.rst). Signed off again with the
+       partition's SRAM clock chains trimmed: partition +0.172 / +0.089 ns, top +0.403 / +0.084 ns; the ACS
+       recursion alone +0.413 ns and decision hold and best state +0.200 ns (runs/r17_sram_clock.rst)
    * - G-2
      - The stream-port fixes named by the plan are already in the measured design: ``m_axis_tready`` reaches only
        local registers and has 3.756 ns from port to setup against 3.45 ns at 8.0 ns; on ``s_axis_*`` the failing
@@ -326,7 +328,8 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
        timing of the stream ports at 8.0 ns
      - input change proved equivalent to release 1.2's top (3,366 compare points, 109 registers); top bench 15 of
        15 with the patches; ``m_axis_tready`` reaches 4 flops; flat timing of the final grade layouts at the
-       slow corner: ``s_axis`` inputs +0.551 ns and ``m_axis_tready`` +1.282 ns of setup (runs/r16_grade125.rst)
+       slow corner: ``s_axis`` inputs +0.551 ns and ``m_axis_tready`` +1.282 ns of setup (runs/r16_grade125.rst),
+       +0.561 and +1.332 ns on the layouts with the SRAM clock chains trimmed (runs/r17_sram_clock.rst)
    * - G-3
      - 125 MHz / 1,025 = 121,951 bursts/s misses the goal of 122,000, and the bench's own bound (1,026 cycles)
        would pass it; a stream-in fix that registers the accepted beat first costs that cycle.
@@ -354,4 +357,5 @@ bench (tb/demod_part_tb.sv) at 14 of 14.
      - ``make release-stage-inputs``
      - with all six patches and every grade file in, 30 release and 26 compact stamps unchanged against the
        fresh-clone builds of 94b0ad3 (``make release-stage-inputs``), again with the grade's tree and ECO
-       settings in (5bb9b0c); no shared stage script changed
+       settings in (5bb9b0c), and again with the partition's SRAM clock trim and the top's view inputs in
+       (9c5cdcf, runs/r17_sram_clock.rst); no shared stage script changed

@@ -605,15 +605,18 @@ derates, scan flops and clock gates.
 - The multiplier bank and the search lanes each take one operand stage, which costs three and two cycles a window
   (above), and leave every product the same.
 - The SRAM read paths stay registered at the pin. At 8.0 ns they keep about 0.26 ns, so the plan clocks every SRAM
-  clock pin no later than its output registers. The grade's layouts miss that for two of the partition's SRAMs:
-  ``u_bm``'s clock pin arrives 0.199 ns and ``u_surv``'s 0.066 ns after the earliest of their output registers, as
-  in release 1.2 (0.157 and 0.148 ns), and the read from ``u_bm`` is the partition's worst path at +0.225 ns
-  (runs/r16_grade125.rst, SRAM clock arrival).
+  clock pin no later than its output registers. The tree builder's delay chains on the SRAM clock pins are sized
+  at the tree stage on estimated wires, which misread the SRAM arrivals by up to 0.3 ns, so the grade partition's
+  ECO stage shortens them on the routed arrivals, to one buffer's delay ahead of the earliest output register
+  (flow/grade125/demod_part/hooks/eco.tcl). On the grade layouts every SRAM clock pin arrives 0.117 to 0.233 ns
+  ahead of its earliest output register in the partition and over 1 ns ahead at the top, and the SRAM reads'
+  worst setup slack is +0.356 ns (runs/r17_sram_clock.rst; the first grade partition had ``u_bm`` and ``u_surv``
+  0.199 and 0.066 ns late, runs/r16_grade125.rst).
 - A partition port path keeps 8.0 - 0.25 - 5.5 = 2.25 ns inside, and a hop between two partitions then has
   8.0 - 0.25 - 2 x 2.25 = 3.25 ns for the top's wire and the offset between the taps. On the grade layouts the
   worst hop used 4.15 ns of its 7.75 ns, about 1.8 ns on each partition's side and 0.55 ns on the top's, so any
-  outside budget from 2.36 to 5.94 ns holds on both sides, and the release's 5.5 ns stays (doc/budgets.rst,
-  Speed grade; runs/r16_grade125.rst).
+  outside budget from 2.37 to 5.93 ns holds on both sides (2.36 to 5.94 ns on the first grade layouts), and the
+  release's 5.5 ns stays (doc/budgets.rst, Speed grade; runs/r17_sram_clock.rst).
 - The stream ports keep the budgets of 3.5 ns (``s_axis_*``) and 4.3 ns (``m_axis_*``) from the mean arrival at the
   top's registers. ``m_axis_tready`` drives only the output register slice's read side, and the input decisions
   are computed from registers for each value of ``s_axis_tvalid`` and ``s_axis_tlast`` and selected last.

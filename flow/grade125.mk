@@ -213,7 +213,7 @@ correlate-demod_part correlate-neiva_demod: correlate-%: $(BUILD_DIR)/%/$(CORREL
 # layouts, from their flat timing run.
 .PHONY: integration-timing-grade125
 integration-timing-grade125: scripts/flat_excerpt.py
-	$(FLAT_EXCERPT) $(FLAT_DIR) --layouts "grade layouts (runs/r16_grade125.rst)" --make-target grade125-integration-timing \
+	$(FLAT_EXCERPT) $(FLAT_DIR) --layouts "grade layouts (runs/r17_sram_clock.rst)" --make-target grade125-integration-timing \
 	  --integration-table doc/integration_timing_grade125.inc \
 	  --slack-table doc/budgets_slack_grade125.inc --slack-target grade125-integration-timing
 

@@ -8,9 +8,11 @@ which only the grade's stages read (``FLOW_VARIANT=grade125``, flow/grade125/run
 build/grade125/LEVEL.
 
 Verdict: SIGNOFF PASS at ``demod_part_grade125`` and ``neiva_demod_grade125`` in the record and release runs, and in
-one ``make signoff-grade125`` from a fresh clone of 5bb9b0c with every own check passing (the release commit).
-One clock target of the plan stays open: two of the partition's SRAMs are clocked after the earliest of their
-output registers (SRAM clock arrival, below).
+one ``make signoff-grade125`` from a fresh clone of 5bb9b0c with every own check passing (the first release commit
+of 1.4).
+One clock target of the plan was left open here: two of the partition's SRAMs are clocked after the earliest of
+their output registers (SRAM clock arrival, below). runs/r17_sram_clock.rst meets it, with the partition built
+again from its ECO stage and both levels signed off again; release 1.4 is declared on those layouts.
 
 Releases 1.2 and 1.3 unchanged
 ------------------------------
@@ -690,5 +692,6 @@ What is open
   earliest output registers, against +0.199, +0.066, -0.093 and -0.034 ns routed (a copy of
   flow/grade125/sram_clock.tcl that loads 6_1_tree with placement parasitics, run once and not committed). A fix
   would take buffers out of that chain on the routed arrivals, in the ECO stage as the top's tap trim does; about
-  three (0.1 ns each) would bring ``u_bm`` 0.1 ns ahead. Not tried: it rebuilds the partition from its ECO stage
-  and both levels' sign-off.
+  three (0.1 ns each) would bring ``u_bm`` 0.1 ns ahead. Not tried here: it rebuilds the partition from its ECO
+  stage and both levels' sign-off. That was done afterwards (runs/r17_sram_clock.rst), and the target is met
+  there.

@@ -42,19 +42,19 @@ demod_part_eco,synth_cells,46458
 demod_part_eco,timed_endpoints,27029
 demod_part_eco,wire_length_um,2.90596e+06
 demod_part_grade125,bench_window_cycles,3719
-demod_part_grade125,cell_area_um2,990753
+demod_part_grade125,cell_area_um2,989911
 demod_part_grade125,core_area_um2,2.59604e+06
 demod_part_grade125,die_area_um2,2.6156e+06
 demod_part_grade125,excepted_endpoints,2562
 demod_part_grade125,exceptions,24
-demod_part_grade125,hold_slack_ns,0.090546
+demod_part_grade125,hold_slack_ns,0.088552
 demod_part_grade125,max_delays_ns,48
 demod_part_grade125,period_ns,8
-demod_part_grade125,power_mw,63.1982
-demod_part_grade125,setup_slack_ns,0.225278
+demod_part_grade125,power_mw,63.0924
+demod_part_grade125,setup_slack_ns,0.17191
 demod_part_grade125,synth_cells,47408
 demod_part_grade125,timed_endpoints,27986
-demod_part_grade125,wire_length_um,2.65324e+06
+demod_part_grade125,wire_length_um,2.65265e+06
 neiva_demod,bench_cycles,30235
 neiva_demod,bench_window_cycles,3857
 neiva_demod,bench_window_interval_cycles,1024
@@ -110,16 +110,16 @@ neiva_demod_grade125,bench_cycles,30484
 neiva_demod_grade125,bench_window_cycles,3863
 neiva_demod_grade125,bench_window_interval_cycles,1024
 neiva_demod_grade125,block_bursts_per_s,122070
-neiva_demod_grade125,cell_area_um2,138072
+neiva_demod_grade125,cell_area_um2,140502
 neiva_demod_grade125,core_area_um2,1.17017e+07
 neiva_demod_grade125,die_area_um2,1.17424e+07
-neiva_demod_grade125,excepted_endpoints,2196
+neiva_demod_grade125,excepted_endpoints,2192
 neiva_demod_grade125,exceptions,22
-neiva_demod_grade125,hold_slack_ns,0.055963
+neiva_demod_grade125,hold_slack_ns,0.083977
 neiva_demod_grade125,max_delays_ns,48
 neiva_demod_grade125,period_ns,8
-neiva_demod_grade125,power_mw,263.944
-neiva_demod_grade125,setup_slack_ns,0.401783
+neiva_demod_grade125,power_mw,264.567
+neiva_demod_grade125,setup_slack_ns,0.40342
 neiva_demod_grade125,synth_cells,3584
-neiva_demod_grade125,timed_endpoints,7064
-neiva_demod_grade125,wire_length_um,940259
+neiva_demod_grade125,timed_endpoints,7062
+neiva_demod_grade125,wire_length_um,934012
