@@ -17,35 +17,34 @@ release 1.2's sources from ``make eco-src`` with the patch series of patches/gra
 build/grade125/src: exactly equivalent rewrites of the ACS and the phase loop, the stream input's decisions
 selected last, a two-entry output register slice, and one pipeline stage each in the multiplier bank and the
 search lanes. Its settings are in flow/grade125 and constraints/grade125, and ``part_id`` is constrained there as
-the static strap it is. The release commit is 5bb9b0c and the record is runs/r16_grade125.rst.
+the static strap it is. Its partition's ECO stage shortens the tree builder's delay chains on the SRAM clock pins
+on the routed arrivals, so that every SRAM is clocked no later than its output registers. The release commit is
+@RELCOMMIT@; the records are runs/r16_grade125.rst (the trial, the RTL changes, the first grade layouts and their
+sign-off) and runs/r17_sram_clock.rst (the layouts of the release).
+
+Release 1.4 was first declared at 5bb9b0c, on layouts that left one clock target of the plan open: the grade
+partition's ``u_bm`` and ``u_surv`` were clocked 0.199 and 0.066 ns after the earliest of their output registers.
+The partition was then built again from its ECO stage with those chains trimmed, the top again from its placement
+on the new views, and both signed off again; the figures below are those of the release.
 
 Releases 1.2 and 1.3 are unchanged: every stage stamp of both is the one of their last builds (30 and 26 stamps,
-``make release-stage-inputs``), and no shared stage script changed.
+``make release-stage-inputs``, at 9c5cdcf), and no shared stage script changed.
 
-``signoff run --record`` and then ``--release`` gave SIGNOFF PASS at both grade levels: partition +0.225 ns setup
-and +0.091 ns hold, top +0.402 ns and +0.056 ns, DRC 3 of 3 at both, goals 3 of 3 at the top with 1,024 cycles a
-window (122,070 bursts/s at 125 MHz). The flat timing of both levels in all four partition contexts passes 84 of 84
-judgements (+0.208 ns setup at the slow corner, +0.047 ns hold at the fast corner, the top's own skew 0.405 ns,
-the block skew 0.427 ns), and every own check passes on the grade layouts.
+``signoff run --record`` and then ``--release`` gave SIGNOFF PASS at both grade levels: partition +0.172 ns setup
+and +0.089 ns hold, top +0.403 ns and +0.084 ns, DRC 3 of 3 at both, goals 3 of 3 at the top with 1,024 cycles a
+window (122,070 bursts/s at 125 MHz). Every SRAM port is clocked 0.117 to 0.233 ns ahead of its earliest output
+register in the partition and over 1 ns ahead at the top. The flat timing of both levels in all four partition
+contexts passes 84 of 84 judgements (+0.361 ns setup at the slow corner, +0.079 ns hold at the fast corner, the
+top's own skew 0.355 ns, the block skew 0.523 ns), and every own check passes on the grade layouts.
 
-One ``make signoff-grade125`` from a fresh clone of 5bb9b0c with an empty build folder gave SIGNOFF PASS at both
-grade levels with every own check passing, in 200 minutes, and the clone's runs/signoff.csv equals the committed
-one. It built the top's database, netlist and GDS as signed off, and the partition's netlists, DEF, views and GDS
-(shape for shape) as signed off; the partition's database file differs in bytes from the tree stage on, and the
-clone's sign-off figures equal the work tree's (runs/r16_grade125.rst, One make signoff-grade125 from a fresh
-clone).
-
-One clock target is open: the plan asks that each SRAM clock pin arrive no later than its output registers, and in
-the grade partition ``u_bm``'s arrives 0.199 ns and ``u_surv``'s 0.066 ns after the earliest of theirs, as in
-release 1.2 (0.157 and 0.148 ns). The read from ``u_bm`` is the partition's worst path, at +0.225 ns. The fix is
-at the partition's tree stage, and it was not made in this release.
+@FRESHREL@
 
 What the grade changes at the ports is in the interface specification (125 MHz speed grade): every output beat
 leaves one cycle later, through the register slice, and ``s_axis_tready`` is unchanged cycle for cycle. The
 integration notes (125 MHz speed grade) give its clock figures, stream-port slacks and tolerances, and the
 partition budgets (doc/budgets.rst, Speed grade) were derived again for 8.0 ns and stay at 5.5 ns.
 
-.. list-table:: Release 1.4 against release 1.2 (sign-off figures; runs/r16_grade125.rst has the full table)
+.. list-table:: Release 1.4 against release 1.2 (sign-off figures; runs/r17_sram_clock.rst has the full table)
    :header-rows: 1
 
    * - Figure
@@ -53,24 +52,24 @@ partition budgets (doc/budgets.rst, Speed grade) were derived again for 8.0 ns a
      - release 1.4 (8.0 ns)
    * - setup / hold slack, partition
      - +0.056 / +0.107 ns
-     - +0.225 / +0.091 ns
+     - +0.172 / +0.089 ns
    * - setup / hold slack, top
      - +0.203 / +0.065 ns
-     - +0.402 / +0.056 ns
+     - +0.403 / +0.084 ns
    * - cell area, partition / top
      - 980,846 / 127,630 um2
-     - 990,753 / 138,072 um2
+     - 989,911 / 140,502 um2
    * - power on the workload, partition / top
      - 57.9 / 240.5 mW
-     - 63.2 / 263.9 mW
+     - 63.1 / 264.6 mW
    * - static IR drop, partition / top
      - 0.098% / 0.102%
-     - 0.103% / 0.127%
+     - 0.089% / 0.100%
    * - block rate (1,024 cycles a window)
      - 112,305 bursts/s
      - 122,070 bursts/s
 
-.. image:: ../runs/img/grade125_block.png
+.. image:: ../runs/img/r17_block.png
    :width: 480px
    :alt: the speed grade's block with its four partitions, from its GDS
 

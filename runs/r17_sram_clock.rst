@@ -204,7 +204,11 @@ Both levels were signed off again on these layouts, record run first, then relea
   bench 15 of 15, gatesim 22 of 22, coverage, mutants, ``rtl`` 6 of 6, LVS 12 of 12, DRC 3 of 3, power 264.6 mW.
   Its 17 figures were written to runs/signoff.csv.
 - ``signoff run signoff/neiva_demod_grade125.toml -j 8 --release --out build/signoff/neiva_demod_grade125.release``
-  @TOPRELEASE@
+  (44 minutes, beside the fresh-clone run)::
+
+      SIGNOFF PASS neiva_demod_grade125: 31 passed; not applicable: frozen, rebuilt, faults
+
+  with the record check 19 of 19 and levels 1 of 1.
 
 Releases 1.2 and 1.3 unchanged
 ------------------------------

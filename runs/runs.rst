@@ -382,3 +382,24 @@ corners. Overflow and DRC are not measured before routing.
      - SIGNOFF PASS at both grade levels, every own check passing; top database, netlists and GDS equal to the
        signed-off ones, the partition's netlists, DEF, views and GDS equal and its .odb file different in bytes
        (runs/r16_grade125.rst)
+   * - r17_sram_clock (partition)
+     - demod_part
+     - from the ECO stage with the SRAM clock chains trimmed on routed arrivals (5 delay buffers out); GDS and
+       views; ``signoff run --record`` then ``--release``
+     - +0.172, sign-off
+     - 0
+     - +0.089 (fast), sign-off
+     - 0
+     - 0 (sign-off decks, 3 of 3)
+     - 989,911 um2 of cells, 57.3%; SIGNOFF PASS in both runs; every SRAM port clocked 0.117 to 0.233 ns ahead of
+       its earliest output register
+   * - r17_sram_clock (top)
+     - neiva_demod
+     - from placement on the new partition views; GDS; flat timing 84 of 84; ``signoff run --record`` then
+       ``--release``
+     - +0.403, sign-off; +0.361 (flat)
+     - 0
+     - +0.084 (fast), sign-off; +0.079 (flat, fast)
+     - 0
+     - 0 (sign-off decks, 3 of 3)
+     - 140,502 um2 of cells; SIGNOFF PASS in both runs; 1,024 cycles a window, 122,070 bursts/s

@@ -108,11 +108,11 @@ the design off.
 | `make compact-groute-trial` | the compact partition placed and routed globally, with the router's report, usage over capacity per layer in the lane and matched-filter region and a congestion and density map (`build/compact/demod_part/groute_trial/`) |
 | `make compact-integration-timing` | the integration notes' clock, port and tolerance tables of the compact layouts, from their flat timing |
 | `make grade125`, `make handoff-grade125` | release 1.4: both levels of the 125 MHz speed grade in `build/grade125/LEVEL` (release 1.2's sources with the patches of patches/grade125 applied in `build/grade125/src`, synthesized for 8.0 ns, on release 1.2's outline and pins, with the settings of flow/grade125 and constraints/grade125), and their hand-off views in `build/grade125/handoff/LEVEL/` |
-| `make signoff-grade125` | everything `make grade125` builds, `signoff run --record` on `demod_part_grade125` and then `neiva_demod_grade125`, and the own checks on the grade layouts (`make grade125-own-checks`, which adds the static strap check and the RTL proofs); `SIGNOFF_RECORD=--release` as for `make signoff` |
+| `make signoff-grade125` | everything `make grade125` builds, `signoff run --record` on `demod_part_grade125` and then `neiva_demod_grade125`, and the own checks on the grade layouts (`make grade125-own-checks`, which adds the static strap check, the SRAM clock check and the RTL proofs); `SIGNOFF_RECORD=--release` as for `make signoff` |
 | `make grade125-trial` | both grade levels placed and timed at the slow corner by path group, with the ACS and phase-loop stages alone (`build/grade125/LEVEL/trial.rpt`) |
 | `make grade125-equiv-rtl`, `make equiv-stream-in` | the grade's ACS and phase-loop modules and its stream-input logic proved equal to release 1.2's (each with a `-fails` target) |
 | `make grade125-footprint` | the grade's outline and signal pins compared with release 1.2's final DEFs |
-| `make grade125-integration-timing`, `make grade125-final-groups` | from the grade's flat timing, its integration tables (doc/integration_timing_grade125.inc) and partition port slack table (doc/budgets_slack_grade125.inc); the trial's path groups on the final databases of the grade and of release 1.2, on the extraction that equals sign-off's (`build/*/LEVEL/final_groups.rpt`) |
+| `make grade125-integration-timing`, `make grade125-final-groups` | from the grade's flat timing, its integration tables (doc/integration_timing_grade125.inc) and partition port slack table (doc/budgets_slack_grade125.inc); the trial's path groups and each SRAM port's clock arrival against its output registers on the final databases of the grade and of release 1.2, on the extraction that equals sign-off's (`build/*/LEVEL/final_groups.rpt`; `make grade125-sram-clock` checks the grade's, and `make grade125-sram-clock-fails` must fail on release 1.2's) |
 | `make release-stage-inputs` | `scripts/release_stage_inputs.sh` on the release and the compact layouts |
 | `scripts/release_stage_inputs.sh` | writes every release stage stamp again from the working tree and fails if any differs from the last release build's |
 | `make eco-src`, `make eco-synth` | the release RTL and benches copied to `build/eco/src` with the patches of eco/ applied (a patch that needs fuzz or offset fails), the copy synthesized, and each level's equivalence reference (the release synthesis with the same patch, scripts/eco_netlist_patch.py) |
