@@ -19,7 +19,8 @@ selected last, a two-entry output register slice, and one pipeline stage each in
 search lanes. Its settings are in flow/grade125 and constraints/grade125, and ``part_id`` is constrained there as
 the static strap it is. Its partition's ECO stage shortens the tree builder's delay chains on the SRAM clock pins
 on the routed arrivals, so that every SRAM is clocked no later than its output registers. The release commit is
-@RELCOMMIT@; the records are runs/r16_grade125.rst (the trial, the RTL changes, the first grade layouts and their
+9983920 (the layouts are those of 9c5cdcf, which a fresh clone built; 9983920 adds only the scan shift check's
+model build from an empty folder); the records are runs/r16_grade125.rst (the trial, the RTL changes, the first grade layouts and their
 sign-off) and runs/r17_sram_clock.rst (the layouts of the release).
 
 Release 1.4 was first declared at 5bb9b0c, on layouts that left one clock target of the plan open: the grade
@@ -37,7 +38,12 @@ register in the partition and over 1 ns ahead at the top. The flat timing of bot
 contexts passes 84 of 84 judgements (+0.361 ns setup at the slow corner, +0.079 ns hold at the fast corner, the
 top's own skew 0.355 ns, the block skew 0.523 ns), and every own check passes on the grade layouts.
 
-@FRESHREL@
+One ``make signoff-grade125`` from a fresh clone of 9c5cdcf with an empty build folder gave SIGNOFF PASS at both
+grade levels with every own check passing, in 204 minutes, and the clone's runs/signoff.csv equals the committed
+one. It built the top's database, netlist and GDS as signed off, and the partition's netlists, DEF, views and GDS
+(shape for shape) as signed off; the partition's database file differs in bytes from the tree stage on, as on the
+first grade layouts, and the clone's sign-off figures equal the work tree's (runs/r17_sram_clock.rst, One make
+signoff-grade125 from a fresh clone).
 
 What the grade changes at the ports is in the interface specification (125 MHz speed grade): every output beat
 leaves one cycle later, through the register slice, and ``s_axis_tready`` is unchanged cycle for cycle. The

@@ -8,7 +8,10 @@ only about 0.26 ns at 8.0 ns, and in the grade partition ``u_bm``'s clock pin ca
 in the partition's ECO stage, on the routed arrivals, builds the partition again from that stage and the top on
 its new views, and signs both off again.
 
-Verdict: @VERDICT@
+Verdict: SIGNOFF PASS at ``demod_part_grade125`` and ``neiva_demod_grade125`` in the record and release runs, and in
+one ``make signoff-grade125`` from a fresh clone of 9c5cdcf with every own check passing. Every SRAM port of both
+levels is clocked no later than its earliest output register, so no target of the grade is open. Release 1.4 is
+declared on these layouts (doc/releases.rst).
 
 Cause and fix
 -------------
@@ -56,8 +59,8 @@ minutes. The stage printed::
     eco: 236 cells added
     eco: rerouted worst setup slack 0.126 ns, hold slack 0.086 ns
 
-The antenna rounds are left out of the excerpt. The sizing stage's one round read +0.169 / +0.089 ns and kept the ECO
-stage's database. On the final database, ``make grade125-sram-clock`` (flow/grade125/sram_clock.tcl on the
+The antenna rounds are left out of the excerpt. The sizing stage's one round read +0.169 / +0.089 ns and kept the
+ECO stage's database. On the final database, ``make grade125-sram-clock`` (flow/grade125/sram_clock.tcl on the
 extraction that equals sign-off's, then scripts/check_sram_clock.py) gives, with the first grade partition's
 figures in brackets:
 
@@ -99,8 +102,8 @@ scan output port: ``u_ro.bm_dout_q[31]`` to ``scan_out[0]`` at +0.172 ns, whose 
 ``sg13g2_buf_1`` wire buffer (``wire20778``) that drives 0.19 pF at 1.19 ns slew (0.17 pF and 1.09 ns in the
 first partition, +0.230 ns): its launch clock came 0.024 ns earlier and its data path 0.084 ns slower, in the
 wire buffer and the output buffer after it. That is the ECO stage's repair and reroute coming out differently on
-a net that no SRAM clock touches. The ACS group's 0.051 ns was not traced. Neither is
-negative, and neither was repaired further.
+a net that no SRAM clock touches. The ACS group's 0.051 ns was not traced. Neither group is negative, and
+neither path was repaired further.
 
 Top on the new views
 --------------------
@@ -112,10 +115,14 @@ clone builds them on the new ones. flow/grade125.mk now lists the views among th
 placement, tree, global route, ECO and sizing stages (9c5cdcf); only the grade's inner make reads those lines, so
 the release's and the compact derivative's stamps stay as they are (Releases 1.2 and 1.3 unchanged, below).
 
-``make grade125`` then built the top from its placement, in 30 minutes. The tree stage gave the head groups their
-16 leaf buffers again and the tap 7 delay buffers (8 before), with the top's registers at 3.818 ns against the
-partitions' 3.864 ns; one register on a ring-clock branch net got a leaf buffer (two before). The ECO stage read
-+0.267 / +0.043 ns as routed, took two delay buffers out below the tap (2.893 ns against 2.634 ns), added 150
+``make grade125`` then built the top from its placement, in 30 minutes. The placement on the new views came out
+different (its design area after repair 4 um2 smaller), and with it the tree: the leaf balance found its latest
+register group at 3.238 ns (3.125 ns on the first grade top) and gave 114 leaf buffers in its first pass and 9 in
+its second, 123 in all against 16, since more groups now lay over the 0.15 ns window ahead of the latest (135,917
+um2 of standard cells after the tree stage, 133,402 um2 before). The tap then took 7 delay buffers (8 before), with
+the top's registers at 3.818 ns against the partitions' 3.864 ns, and one register on a ring-clock branch net got a
+leaf buffer (two before). The top's own skew in the flat timing fell from 0.405 to 0.355 ns (below). The ECO stage
+read +0.267 / +0.043 ns as routed, took two delay buffers out below the tap (2.893 ns against 2.634 ns), added 150
 cells and ended at +0.195 / +0.066 ns; the sizing rounds found 12 and then 0 slew and capacitance violations and
 ended at +0.402 / +0.084 ns.
 
@@ -160,8 +167,8 @@ whenever a source changes; in an empty build folder, as in CI and a fresh clone,
   um and 3,830.40 x 3,065.58 um) and 152 and 190 signal pins equal to release 1.2's final DEFs.
 
 The block skew and the mean latency difference grew because the top's tree came out with 7 delay buffers below
-its tap, not 8: on the new placement its registers reached 3.818 ns at 7 (3.736 ns before), within 0.05 ns of the
-partitions' 3.864 ns, and the ECO stage's trim then took two out, as before. Both stay inside their limits
+its tap, not 8: with the added leaf buffers its registers reached 3.818 ns at 7 (3.736 ns before), within 0.05 ns
+of the partitions' 3.864 ns, and the ECO stage's trim then took two out, as before. Both stay inside their limits
 (0.8 and 0.15 ns).
 
 The failing cases run on these layouts: ``make grade125-sram-clock-fails`` (the check on release 1.2's layouts,
@@ -266,7 +273,30 @@ clone's ``make signoff-grade125`` is below.
 One make signoff-grade125 from a fresh clone
 --------------------------------------------
 
-@FRESH@
+``make signoff-grade125`` ran once, in one invocation, in a fresh clone of 9c5cdcf with an empty build folder and
+the default ``SIGNOFF_JOBS=8`` and ``SIGNOFF_RECORD=--record``, at a lower priority beside the work tree's sign-off
+runs, own checks and one ``.ci/run``. (A first clone of d0621b3 was stopped in the partition's tree stage after
+about 18 minutes, when the top's missing view inputs were found, and the clone was made again after 9c5cdcf.) It ended after
+203 minutes 38 seconds with::
+
+    SIGNOFF PASS demod_part_grade125: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS neiva_demod_grade125: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    signoff: demod_part_grade125 exit status 0
+    signoff: neiva_demod_grade125 exit status 0
+    signoff: grade125-own-checks exit status 0
+
+(lock is not applicable in a clone with no locked folder beside it, and record since it records.) Its own checks
+passed with the same flat timing summary as the work tree's (84 of 84), and its runs/signoff.csv after both record
+runs equals the committed one. 9983920 and the later commits change only scripts/scan_shift_sim.py's model build
+(from an empty folder, which an empty build folder has anyway) and records.
+
+``scripts/same_layouts.py`` on the work tree's record reports: the top's database, netlist and GDS equal those that
+sign-off read (4 of 4, the GDS shape for shape). For the partition, as on the first grade layouts, the netlist and
+the GDS (shape for shape) are equal and ``final.odb`` differs in bytes, so the script fails there: the databases
+are byte-equal up to 6_1_tree.odb and differ from 6_cts.odb on (9 bytes there), while final.def, final.v,
+final_pg.v, final.sdc, the Liberty views at the three corners and final.spef apart from its date line are
+byte-equal. The layouts that were signed off are therefore the ones that the clone builds, though the partition's
+database file is not byte for byte the same.
 
 What was not run
 ----------------

@@ -403,3 +403,15 @@ corners. Overflow and DRC are not measured before routing.
      - 0
      - 0 (sign-off decks, 3 of 3)
      - 140,502 um2 of cells; SIGNOFF PASS in both runs; 1,024 cycles a window, 122,070 bursts/s
+   * - r17_sram_clock (fresh clone)
+     - both
+     - ``make signoff-grade125`` from a fresh clone of 9c5cdcf with an empty build folder: both grade levels to GDS,
+       their sign-off with ``--record`` and the own checks, 204 minutes beside other runs
+     - +0.172 (partition), +0.403 (top), sign-off; +0.361 (flat)
+     - 0
+     - +0.089 (partition), +0.084 (top), sign-off; +0.079 (flat, fast)
+     - 0
+     - 0 (sign-off decks at both levels)
+     - SIGNOFF PASS at both grade levels, every own check passing; top database, netlists and GDS equal to the
+       signed-off ones, the partition's netlists, DEF, views and GDS equal and its .odb file different in bytes
+       (runs/r17_sram_clock.rst)

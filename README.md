@@ -54,16 +54,15 @@ Figures of the targets table) says why.
 
 | Release | What it is | Commit | Verdict | Record |
 |---|---|---|---|---|
-| 1.4 | 125 MHz speed grade of release 1.2 on its outline and pins (patches/grade125) | 5bb9b0c | SIGNOFF PASS at both grade levels (record and release runs, and one `make signoff-grade125` from a fresh clone); one clock target open (below) | [runs/r16_grade125.rst](runs/r16_grade125.rst) |
+| 1.4 | 125 MHz speed grade of release 1.2 on its outline and pins (patches/grade125), with the partition's SRAM clock chains trimmed on routed arrivals | 9983920 | SIGNOFF PASS at both grade levels (record and release runs, and one `make signoff-grade125` from a fresh clone) | [runs/r17_sram_clock.rst](runs/r17_sram_clock.rst), [runs/r16_grade125.rst](runs/r16_grade125.rst) |
 | 1.3 | compact derivative: release 1.2's design laid out again at 62% starting utilization | 94b0ad3 | SIGNOFF PASS at both compact levels (record and release runs, and one `make signoff-compact` from a fresh clone) | [runs/r15_compact.rst](runs/r15_compact.rst) |
 | 1.2 | the settings reload fix, as an ECO on both release 1.1 databases | 273ad9d | SIGNOFF PASS at both ECO levels (record and release runs, and one `make signoff` from a fresh clone) | [runs/r14_settings_eco.rst](runs/r14_settings_eco.rst) |
 | 1.1 | release 1.0's layouts, with the partition's own bench and antenna areas in the abstracts | c3ca692 | SIGNOFF PASS at both levels with the release bars, and in one `make signoff` from a fresh clone | [runs/r13_release_1_1.rst](runs/r13_release_1_1.rst) |
 | 1.0 | the first release build of both levels | 14df40b | not signed off: SIGNOFF FAIL on the partition's mutant score (24 of 30 against 26) and on the top's levels check with it | [runs/r12_release.rst](runs/r12_release.rst) |
 
-Open in release 1.4: the clock plan asks that each SRAM clock pin arrive no later than its output registers, and in
-the grade partition `u_bm`'s arrives 0.199 ns and `u_surv`'s 0.066 ns after the earliest of theirs, as in release
-1.2 (0.157 and 0.148 ns). Timing passes with it: the read from `u_bm` is the partition's worst path at +0.225 ns
-(runs/r16_grade125.rst, SRAM clock arrival).
+Release 1.4 was first declared at 5bb9b0c with one clock target open (two partition SRAMs clocked after their
+earliest output registers); its partition was built again with that target met, and both levels signed off again
+(runs/r17_sram_clock.rst).
 
 ## What the checks leave out
 
@@ -139,9 +138,10 @@ From a clean clone with an empty home folder, `.ci/run` took 9 minutes 12 second
 (runs/r15_compact.rst) shared the machine. With every release 1.4 addition in (commit 025d286), it took 19 minutes
 57 seconds while the grade partition's detailed routing and ECO stage (8 threads) shared the machine, at
 commit 326c46c 19 minutes 13 seconds beside a fresh-clone `make signoff-grade125` (its partition's sign-off run and
-own checks) and the grade top's `--release` run, and at commit 45ba45d 19 minutes 49 seconds with no other long run
-on the machine.
+own checks) and the grade top's `--release` run, at commit 45ba45d 19 minutes 49 seconds with no other long run
+on the machine, and at commit a4d1836 (the SRAM clock trim in) 19 minutes beside a fresh-clone `make
+signoff-grade125` (its top's sign-off run).
 
 Build products go to `build/`, which may be a link to a cache folder. From an empty build folder, `make signoff`
 took 237 minutes in release 1.2's clean run (doc/releases.rst, Release 1.2, Sign-off), and `make signoff-grade125`
-200 minutes (runs/r16_grade125.rst).
+204 minutes (runs/r17_sram_clock.rst).
