@@ -84,7 +84,8 @@
       "+test=reset_ring +seed=5",
       "+test=reset_both +seed=6",
       "+test=saturate",
-      "+test=mixed +seed=7"
+      "+test=mixed +seed=7",
+      "+test=status_gap +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -102,4 +102,4 @@ reason = "ring reset, asserted asynchronously and released through the two-flop 
 scheme = "reset"
 from = ["u_rst_core.stage2_q_sg13g2_dfrbpq_1_Q", "u_rst_ring.stage2_q_sg13g2_dfrbpq_1_Q"]
 modes = ["func"]
-reason = "each domain's synchronized reset also clears the other side of the settings handshake, asserted asynchronously and released through the two-flop reset synchronizers u_ring.u_settings.u_ring_handshake_reset and u_ring.u_settings.u_core_handshake_reset"
+reason = "each domain's synchronized reset also clears the other side of the settings handshake, and the ring reset the clk side of the status handshake, asserted asynchronously and released through the two-flop reset synchronizers u_ring.u_settings.u_ring_handshake_reset, u_ring.u_settings.u_core_handshake_reset and u_ring.u_status.u_core_handshake_reset"

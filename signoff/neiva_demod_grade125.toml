@@ -95,4 +95,4 @@ reason = "both raw resets go to every partition, which releases them through its
 scheme = "reset"
 from = ["u_core_reset.stage2_q_sg13g2_dfrbpq_1_Q", "u_ring_reset.stage2_q_sg13g2_dfrbpq_1_Q"]
 modes = ["func"]
-reason = "each domain's synchronized reset also clears the other side of the top node's settings handshake, asserted asynchronously and released through the two-flop reset synchronizers u_ring_node.u_settings.u_ring_handshake_reset and u_ring_node.u_settings.u_core_handshake_reset"
+reason = "each domain's synchronized reset also clears the other side of the top node's settings handshake, and the ring reset the clk side of its status handshake, asserted asynchronously and released through the two-flop reset synchronizers u_ring_node.u_settings.u_ring_handshake_reset, u_ring_node.u_settings.u_core_handshake_reset and u_ring_node.u_status.u_core_handshake_reset"
