@@ -208,20 +208,28 @@ $(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/final.tcl > $(BUILD_DIR)/$(1)/final.log 2>&1
 $(BUILD_DIR)/$(1)/final.spef $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/final.sdc: $(BUILD_DIR)/$(1)/final.odb
 
+# Parasitics of each corner, scaled from the extraction as sign-off scales it, for the timing views, the flat timing
+# and the routed timing reports.
+$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/final.$(corner).spef) &: $(BUILD_DIR)/$(1)/final.odb flow/lib/corner_spef.tcl
+	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/corner_spef.tcl > $(BUILD_DIR)/$(1)/corner_spef.log 2>&1 \
+	  || { tail -n 5 $(BUILD_DIR)/$(1)/corner_spef.log; exit 1; }
+	grep '^corner_spef:' $(BUILD_DIR)/$(1)/corner_spef.log
+
 # GDS from the final DEF, the cells' and the macros' layouts.
 $(BUILD_DIR)/$(1)/final.gds: $(BUILD_DIR)/$(1)/final.def scripts/gds.sh $(3)
 	scripts/gds.sh $(1) $(BUILD_DIR) > $(BUILD_DIR)/$(1)/gds.log 2>&1
 
 # Routed timing with the extracted parasitics, one corner a session.
-$(BUILD_DIR)/$(1)/final.%.timing.rpt: $(BUILD_DIR)/$(1)/final.odb flow/lib/report_timing.tcl flow/lib/report_clock.tcl
+$(BUILD_DIR)/$(1)/final.%.timing.rpt: $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.%.spef flow/lib/report_timing.tcl flow/lib/report_clock.tcl
 	BLOCK=$(1) STAGE=final CORNER=$$* PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/report_clock.tcl \
 	  > $(BUILD_DIR)/$(1)/final.$$*.timing.log 2>&1
 	grep -E '^(timing|latency):' $$@
 
 # Abstract and timing views of the routed level. Each Liberty view is written in a session with its corner alone,
-# so that no view takes another corner's delays.
+# on that corner's parasitics, so that no view takes another corner's delays.
 $(BUILD_DIR)/$(1)/views/views.stamp: private STAMP_TEXT = $(VIEW_STAGE)
-$(BUILD_DIR)/$(1)/views/views.stamp: $(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(BUILD_DIR)/$(1)/final.spef) flow/lib/abstract.tcl \
+$(BUILD_DIR)/$(1)/views/views.stamp: $(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb \
+  $(if $(filter final,$(VIEW_STAGE)),$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/final.$(corner).spef)) flow/lib/abstract.tcl \
   flow/lib/abstract_antenna.py scripts/lef_pin_cutouts.py \
   constraints/$(1)/func.sdc $(call variant_sdc,$(1)) FORCE
 	$$(update_stamp)
@@ -270,10 +278,8 @@ images: image-demod_part image-neiva_demod $(BUILD_DIR)/demod_part/final.png $(B
 # HAND-OFF FOLDER
 # $(call handoff_views,LEVEL,SOURCE,HANDOFF,TARGET)
 # One folder a level with every view under the level's name, copied from the final results in SOURCE or written
-# from the final database there. The top's GDS holds the partition's layout. The release 1.1 levels are handed off
-# from build, the release 1.2 ECO levels from its ECO folder.
+# from the final database there. The top's GDS holds the partition's layout.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-ECO_HANDOFF_DIR := $(BUILD_DIR)/eco/handoff
 HANDOFF_MODES := func shift
 HANDOFF_SESSION = BLOCK=$(1) BUILD_DIR=$(2) HANDOFF_DIR=$(3)/$(1) PARTITION_VIEWS=$(2)/demod_part/views $(OPENROAD) flow/lib/handoff.tcl
 define handoff_views
@@ -307,11 +313,7 @@ endef
 
 $(eval $(call handoff_views,demod_part,$(BUILD_DIR),$(HANDOFF_DIR),handoff))
 $(eval $(call handoff_views,neiva_demod,$(BUILD_DIR),$(HANDOFF_DIR),handoff))
-$(eval $(call handoff_views,demod_part,$(BUILD_DIR)/eco,$(ECO_HANDOFF_DIR),eco-handoff))
-$(eval $(call handoff_views,neiva_demod,$(BUILD_DIR)/eco,$(ECO_HANDOFF_DIR),eco-handoff))
-
-.PHONY: eco-handoff eco-handoff-demod_part eco-handoff-neiva_demod handoff-release-1.1
-eco-handoff: eco-handoff-demod_part eco-handoff-neiva_demod
+.PHONY: handoff-release-1.1
 handoff-release-1.1: handoff-demod_part handoff-neiva_demod
 
 # H-TREE TABLE AND BLOCK PICTURE
@@ -446,7 +448,7 @@ include flow/grade125.mk
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS := scan-sim four-state flat-timing check-tm2-spacing check-floorplan check-kept-registers check-hold-buffers
-.PHONY: signoff signoff-eco-parts signoff-demod_part_eco signoff-neiva_demod_eco signoff-eco-own-checks eco-own-checks
+.PHONY: signoff signoff-eco-parts signoff-demod_part_eco signoff-neiva_demod_eco signoff-eco-own-checks
 .PHONY: signoff-release-1.1 signoff-parts signoff-demod_part signoff-neiva_demod signoff-own-checks own-checks own-checks-fail
 
 # $(call signoff_parts,TARGET,PARTS)
@@ -468,24 +470,16 @@ signoff:
 
 signoff-eco-parts: signoff-demod_part_eco signoff-neiva_demod_eco signoff-eco-own-checks
 
-signoff-demod_part_eco: eco-handoff-demod_part $(ECO_DIR)/demod_part/1_synth_eco.v
+signoff-demod_part_eco: eco-handoff-demod_part
 	signoff run signoff/demod_part_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/demod_part_eco; \
 	  echo $$? > $(SIGNOFF_OUT)/demod_part_eco.status
 
-signoff-neiva_demod_eco: eco-handoff-neiva_demod $(ECO_DIR)/neiva_demod/1_synth_eco.v signoff-demod_part_eco
+signoff-neiva_demod_eco: eco-handoff-neiva_demod signoff-demod_part_eco
 	signoff run signoff/neiva_demod_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/neiva_demod_eco; \
 	  echo $$? > $(SIGNOFF_OUT)/neiva_demod_eco.status
 
 signoff-eco-own-checks: eco-handoff
 	$(MAKE) --no-print-directory eco-own-checks; echo $$? > $(SIGNOFF_OUT)/eco-own-checks.status
-
-# The own checks read the ECO layouts from the ECO folder. Its files are made by the ECO rules of this make, so
-# the inner make, whose release stage rules would point into that folder, must take them as they are.
-ECO_CHECK_FILES := $(foreach level,demod_part neiva_demod,$(addprefix $(ECO_DIR)/$(level)/,1_synth.v final.odb \
-  final.def final.v final_pg.v final.spef final.gds scan.log))
-eco-own-checks: eco-handoff $(ECO_DIR)/demod_part/scan.log $(ECO_DIR)/neiva_demod/scan.log
-	$(MAKE) --no-print-directory -k BUILD_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_CHECK_FILES)) \
-	  SCAN_SEGMENTS=scan.log FLOORPLAN_STAGES=final $(OWN_CHECKS)
 
 signoff-release-1.1:
 	$(call signoff_parts,signoff-parts,demod_part neiva_demod own-checks)

@@ -1,6 +1,6 @@
 # FLAT TIMING
 # Both levels in one session for each corner: the top's netlist with the partition's netlist under each of its
-# instances, each level with its own extracted parasitics. The session runs in OpenSTA, because OpenROAD's
+# instances, each level with its own parasitics of that corner. The session runs in OpenSTA, because OpenROAD's
 # hierarchical netlist does not join the two levels' parasitics at the partition pins.
 BUILD_DIR ?= build
 STA ?= sta -no_init -no_splash -exit -threads 4
@@ -9,8 +9,8 @@ PARTITION_VIEWS ?= $(BUILD_DIR)/demod_part/views
 FLAT_DIR := $(BUILD_DIR)/flat
 FLAT_CORNERS := slow fast typ
 FLAT_MODES := func shift
-FLAT_INPUTS := $(BUILD_DIR)/neiva_demod/final.v $(BUILD_DIR)/neiva_demod/final.spef \
-  $(BUILD_DIR)/demod_part/final.v $(BUILD_DIR)/demod_part/final.spef
+FLAT_INPUTS := $(foreach level,neiva_demod demod_part,$(BUILD_DIR)/$(level)/final.v \
+  $(foreach corner,$(FLAT_CORNERS),$(BUILD_DIR)/$(level)/final.$(corner).spef))
 FLAT_SESSION = BLOCK=neiva_demod BUILD_DIR=$(BUILD_DIR) PARTITION_VIEWS=$(PARTITION_VIEWS) $(STA) flow/lib/flat_timing.tcl
 
 define check_flat_inputs

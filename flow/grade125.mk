@@ -222,8 +222,8 @@ $(foreach level,demod_part neiva_demod,$(foreach mode,$(HANDOFF_MODES),\
   $(eval $(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc: constraints/grade125/$(level)/$(mode).sdc)))
 endif
 
-# The same groups on both levels of the grade and of release 1.2. Release 1.2's ECO layouts are read as they are,
-# at the release's own constraints and period, with the release's runner; no rule of this make rebuilds them.
+# The same groups on both levels of the grade and of release 1.2. Release 1.2's layouts are read as they are, at
+# the release's own constraints and period, with the release's runner; no rule of this make rebuilds them.
 .PHONY: grade125-final-groups
 grade125-final-groups:
 	+$(GRADE_MAKE) $(GRADE_PART_DIR)/final_groups.rpt $(GRADE_TOP_DIR)/final_groups.rpt
@@ -249,17 +249,17 @@ grade125-sram-clock-fails: grade125-final-groups
 	  $(GRADE_DIR)/sram_clock_fails.log
 
 # RELEASE STAGE INPUTS
-# The grade's files must leave every stage of releases 1.2 and 1.3 as it is: each stamp of the release and compact
-# layouts is written again from the working tree and compared (scripts/release_stage_inputs.sh).
-ifeq ($(FLOW_VARIANT),)
+# The grade's files must leave every stage of releases 1.2 and 1.3 as it is: each stamp of their layouts is written
+# again from the working tree and compared (scripts/release_stage_inputs.sh).
+ifeq ($(FLOW_VARIANT)$(ECO_LAYOUT),)
 .PHONY: release-stage-inputs
 release-stage-inputs:
-	scripts/release_stage_inputs.sh $(BUILD_DIR)
+	STAGE_FOLDERS="demod_part neiva_demod" STAGE_MAKE='$(ECO_MAKE)' scripts/release_stage_inputs.sh $(ECO_DIR)
 	STAGE_FOLDERS="demod_part neiva_demod" STAGE_MAKE='$(COMPACT_MAKE)' scripts/release_stage_inputs.sh $(COMPACT_DIR)
 endif
 
 # FOOTPRINT
-# The grade's outline and signal pins against release 1.2's, each level's DEF against the ECO layout's final DEF
+# The grade's outline and signal pins against release 1.2's, each level's DEF against release 1.2's final DEF
 # (scripts/footprint.py); FOOTPRINT_STAGE names the grade's stage.
 FOOTPRINT_STAGE ?= final
 ifeq ($(FLOW_VARIANT),)

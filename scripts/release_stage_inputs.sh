@@ -8,7 +8,7 @@
 # its level folders under BUILD_DIR.
 set -u
 build=${1:-build}
-folders=${STAGE_FOLDERS:-demod_part neiva_demod eco}
+folders=${STAGE_FOLDERS:-demod_part neiva_demod}
 stage_make=${STAGE_MAKE:-make --no-print-directory}
 saved=$(mktemp -d)
 

@@ -1,15 +1,13 @@
 include = "signoff/demod_part.limits.toml"
 design = "designs/demod_part_eco.json"
-# The rtl check's proof over the patched netlist took 540 s on an otherwise quiet machine; in the first record
-# run, with other runs beside it, it passed its time-out and fell back to a read that left 899 registers unmatched
-# (runs/r14_settings_eco.rst). Every tool time-out is doubled; no bar changes.
+# The rtl check's proof over the partition's netlist took 540 s on an otherwise quiet machine, and passed its
+# time-out with other runs beside it (runs/r14_settings_eco.rst). Every tool time-out is doubled; no bar changes.
 patience = 2
 
-# The reference netlist is the release synthesis with the same patch applied (scripts/eco_netlist_patch.py). A new
-# synthesis of the patched RTL numbers the registers of a bus differently (copy_q_sg13g2_dfrbpq_1_Q_12 is bit 23
-# in the release and bit 24 in the new run), so it cannot be compared register by register with the patched layout.
+# Release 1.2: the release RTL with the patches of eco/ (build/eco/src), synthesized and laid out in build/eco with
+# the release's stage rules and settings.
 [files]
-synth = "build/eco/demod_part/1_synth_eco.v"
+synth = "build/eco/demod_part/1_synth.v"
 odb = "build/eco/demod_part/final.odb"
 gds = "build/eco/demod_part/final.gds"
 
@@ -66,33 +64,6 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# ECO
-# The settings reload fix is patched into the release database. Pins, outline and every placed cell are kept, and
-# no gate is removed (cells removed 0 in runs/r14_settings_eco.rst).
-[frozen]
-start = "build/demod_part/final.odb"
-keep = ["pins", "outline", "placement"]
-
-# The patch adds two reset synchronizers (four scan flops), the and2 of the two resets and the test_mode bypass of
-# each (10 cells in the patched netlist's node), and removes no gate. The 27 nets whose pins change are the new
-# nets, the reset, test_mode, clock and scan nets that gain or lose a pin, and the reset nets of the handshake flops;
-# one more was allowed for a held net that the router had to give way to.
-[[goal]]
-figure = "cells_added"
-max = 10
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 28
-
 # CLOCK DOMAIN CROSSINGS
 # Settings move from ring_clk to clk and status from clk to ring_clk by request and acknowledge handshakes.
 [[crossing]]
@@ -131,4 +102,4 @@ reason = "ring reset, asserted asynchronously and released through the two-flop 
 scheme = "reset"
 from = ["u_rst_core.stage2_q_sg13g2_dfrbpq_1_Q", "u_rst_ring.stage2_q_sg13g2_dfrbpq_1_Q"]
 modes = ["func"]
-reason = "each domain's synchronized reset also clears the other side of the settings handshake, asserted asynchronously and released through the two-flop reset synchronizers u_ring.u_settings.u_ring_handshake_reset and u_ring.u_settings.u_core_handshake_reset"
+reason = "each domain's synchronized reset also clears the other side of the settings handshake, and the ring reset the clk side of the status handshake, asserted asynchronously and released through the two-flop reset synchronizers u_ring.u_settings.u_ring_handshake_reset, u_ring.u_settings.u_core_handshake_reset and u_ring.u_status.u_core_handshake_reset"

@@ -4,10 +4,10 @@ design = "designs/neiva_demod_eco.json"
 # equivalence and mutant runs half an hour each; every tool time-out is multiplied by this factor.
 patience = 4
 
-# The reference netlist is the release synthesis with the same patch applied (scripts/eco_netlist_patch.py), since
-# a new synthesis numbers the registers of a bus differently from the release.
+# Release 1.2: the release RTL with the patches of eco/ (build/eco/src), synthesized and laid out in build/eco with
+# the release's stage rules and settings, on the views of the partition laid out there.
 [files]
-synth = "build/eco/neiva_demod/1_synth_eco.v"
+synth = "build/eco/neiva_demod/1_synth.v"
 odb = "build/eco/neiva_demod/final.odb"
 gds = "build/eco/neiva_demod/final.gds"
 
@@ -46,32 +46,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and chains are stitched after global placement"
-
-# ECO
-# The settings reload fix is patched into the release database, and the partitions are the patched partition's
-# views. Pins, outline and every placed cell are kept, and no gate is removed (cells removed 0 in
-# runs/r14_settings_eco.rst).
-[frozen]
-start = "build/neiva_demod/final.odb"
-keep = ["pins", "outline", "placement"]
-
-# The patch adds the same 10 cells as in the partition, and hold repair in shift one delay cell on the scan input
-# of the clk-side synchronizer. The 29 nets whose pins change and the delay cell's net are rerouted.
-[[goal]]
-figure = "cells_added"
-max = 11
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 30
 
 # CLOCK DOMAIN CROSSINGS
 # Settings move from ring_clk to clk and status from clk to ring_clk by request and acknowledge handshakes.
@@ -120,4 +94,4 @@ reason = "both raw resets go to every partition, which releases them through its
 scheme = "reset"
 from = ["u_core_reset.stage2_q_sg13g2_dfrbpq_1_Q", "u_ring_reset.stage2_q_sg13g2_dfrbpq_1_Q"]
 modes = ["func"]
-reason = "each domain's synchronized reset also clears the other side of the top node's settings handshake, asserted asynchronously and released through the two-flop reset synchronizers u_ring_node.u_settings.u_ring_handshake_reset and u_ring_node.u_settings.u_core_handshake_reset"
+reason = "each domain's synchronized reset also clears the other side of the top node's settings handshake, and the ring reset the clk side of its status handshake, asserted asynchronously and released through the two-flop reset synchronizers u_ring_node.u_settings.u_ring_handshake_reset, u_ring_node.u_settings.u_core_handshake_reset and u_ring_node.u_status.u_core_handshake_reset"

@@ -19,7 +19,10 @@ set die_channels 60.0                   ;# west and central channels together, u
 set die_spine 290.0                     ;# top logic between the partition rows, um
 
 # PLACEMENT
-set place_density 0.62
+# The padded cells, after the timing-driven buffering, give a uniform density of 0.64 at this outline. Below it the
+# global placer ends fighting its last overflow, and on release 1.2's netlist it spread the cells until the
+# wirelength grew by half. The target stands just above it.
+set place_density 0.65
 set setup_margin 0.05                   ;# ns
 set setup_tns_percent 100               ;# share of failing endpoints that setup repair works on
 set repair_utilization 75               ;# percent of the core that setup repair may fill

@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 
-# The views are written from the routed partition with its extracted parasitics. CI writes them from the placed
-# partition, for the top's constraint checks only.
+# The views are written from the routed partition with the extracted parasitics of their corner. CI writes them
+# from the placed partition, for the top's constraint checks only.
 set corner $::env(CORNER)
 set stage $::env(VIEW_STAGE)
 if {$stage eq "final"} { set ::clock_tree_built 1 }
@@ -23,7 +23,7 @@ close $stream
 set sdc_file $view_sdc
 read_constraints
 if {$stage eq "final"} {
-    read_spef $build_dir/final.spef
+    read_spef $build_dir/final.$corner.spef
 } else {
     # Before the tree each clock is one unbuffered net over the whole block, whose wire delay would enter the view
     # as clock latency, so the clock wires are taken as ideal.

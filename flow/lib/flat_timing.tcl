@@ -57,9 +57,9 @@ proc finish {} {
 # INPUTS
 set inputs [dict create \
     FLAT_TOP_NETLIST $build_dir/final.v \
-    FLAT_TOP_SPEF $build_dir/final.spef \
+    FLAT_TOP_SPEF $build_dir/final.$corner.spef \
     FLAT_PARTITION_NETLIST $::env(BUILD_DIR)/$partition/final.v \
-    FLAT_PARTITION_SPEF $::env(BUILD_DIR)/$partition/final.spef \
+    FLAT_PARTITION_SPEF $::env(BUILD_DIR)/$partition/final.$corner.spef \
     FLAT_SDC $sdc_file]
 dict for {variable path} $inputs {
     if {[info exists ::env($variable)]} {

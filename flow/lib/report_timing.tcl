@@ -8,7 +8,7 @@ load_stage $stage [list $corner]
 read_constraints
 # Routed stages read the extracted parasitics, earlier ones the placement estimate.
 if {$stage eq "final"} {
-    read_spef $build_dir/final.spef
+    read_spef $build_dir/final.$corner.spef
 } else {
     set_wire_parasitics
     estimate_parasitics -placement
