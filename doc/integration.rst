@@ -252,7 +252,8 @@ The speed grade has release 1.2's outline, pins, resets, ring, scan, power and h
 ``build/grade125/handoff/LEVEL/``, with the grade's constraints). The stream port budgets are release 1.2's: 3.5 ns
 at ``s_axis_*`` and 4.3 ns at ``m_axis_*``, counted from the mean clock arrival at the top's own registers (955 flops
 in the grade). What the grade changes at the ports is in the interface specification (125 MHz speed grade): the
-output register slice delays every output beat by one cycle, and ``s_axis_tready`` is unchanged cycle for cycle.
+output register slice delays every output beat by one cycle, and a first beat that waits for a free partition or
+record can be taken later than in release 1.2.
 
 Its clock figures, stream-port slacks and neighbour tolerances come from flat timing of the grade layouts
 (``make grade125-integration-timing``):

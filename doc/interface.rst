@@ -289,7 +289,8 @@ which carries an error flag beside the partition, done flag, sync flag and word 
 
 The partition that received an error window may still return a result. The top takes that result from the
 partition as usual, so the partition becomes free, and discards it. After an early TLAST the partition aborts the
-window and returns a no-sync result. A late-TLAST window reaches its partition as a whole window and is processed
+window and returns a no-sync result, whose word is at ``soft_data`` at most 8 cycles after the beat with
+``smp_in_last``, or as soon after as ``soft_ready`` allows. A late-TLAST window reaches its partition as a whole window and is processed
 normally. Later bursts keep their order.
 
 Stream output
@@ -319,8 +320,11 @@ Release 1.4 keeps every rule of the two stream ports given above. It differs fro
   only whether the slice has a free entry, taken from a register.
 - The record of a burst is released two cycles after its TLAST transfer (one cycle in release 1.2), so the next
   burst can start one cycle later. ``BURSTS`` counts one cycle after the TLAST transfer.
-- ``s_axis_tready`` behaves exactly as in release 1.2, cycle for cycle. It is still driven from a register and
-  depends on ``s_axis_tvalid`` and ``s_axis_tlast`` only through that register. Window starts stay back to back.
+- ``s_axis_tready`` follows the rules of Stream input. It is still driven from a register and depends on
+  ``s_axis_tvalid`` and ``s_axis_tlast`` only through that register, and window starts stay back to back. A first
+  beat that waits for a free partition or record is taken when these become free in this release, which can be
+  later than in release 1.2.
+- The window time stays at most 4,096 cycles.
 
 Sample chain
 ------------
@@ -576,14 +580,17 @@ while the request is 1. It is cleared only by its own domain's reset.
 - A partition takes ``BURST_BITS`` and ``SYNC_THRESHOLD`` when a window starts (its first loaded beat). The top
   applies ``PART_ENABLE`` to each new choice of partition.
 
-For a test, this means that a window whose first beat is accepted 24 ring cycles or more after the write frame's
-last byte entered ``ring_in`` uses the new value. A window whose first beat was accepted before that byte entered
-``ring_in`` uses the old value, and between the two either value may apply. The same bound holds for a cleared
+For a test, this means that a window whose first beat is accepted 24 ring cycles or more after the ring cycle in
+which the write frame's last byte is presented at ``ring_in`` uses the new value. A window whose first beat was
+accepted before that ring cycle uses the old value, and between the two either value may apply. The same bound holds for a cleared
 ``PART_ENABLE`` bit. A write taken before the release of ``rst_n``, and after the last release of ``ring_rst_n``, is
 in the copy that ``settings_valid`` rises with, so the first window accepted after the release uses it at every
 node.
 
-Status moves the other way by the same handshake, repeated continuously.
+Status moves the other way by the same handshake, repeated continuously. Its ``clk`` side (request, holding
+register and acknowledge synchronizer) is reset by ``ring_rst_n`` through a two-flop reset synchronizer on ``clk``,
+bypassed by ``test_mode``, and not by ``rst_n``, so the transfers go on during ``rst_n``. Its ring side and the ring
+copy keep ``ring_rst_n``.
 
 Resets
 ------
@@ -640,7 +647,10 @@ While a reset is low, no port behind it accepts a transfer:
 
 Every ``clk`` register returns to its reset state. Windows in flight, the candidate queue, the record FIFO and the
 soft FIFO are emptied, and a burst that was leaving stops without TLAST. The counters and the partitions' status
-return to their reset values. The ``clk`` copies of the settings return to the defaults, and the settings handshake
+return to their reset values, and the status transfers carry these on, so a read returns them once its copy was
+taken after the assertion (Register map). A copy taken in the ``clk`` cycle in which the reset asserts can hold
+some bits from before it, because the counters clear asynchronously. The next copy, at most 16 ring cycles later,
+replaces it. The ``clk`` copies of the settings return to the defaults, and the settings handshake
 of every node is cleared on both sides. The ring domain keeps working. A frame in progress completes, reads return
 the master copies, and writes are taken.
 
@@ -653,7 +663,8 @@ offered in the first cycle after release waits and is accepted as that first bea
 ~~~~~~~~~~~~~~~~~~~~
 
 Every ring register returns to its reset state. The master copies become the defaults, a frame in progress is lost,
-and the ring copies of the status read 0 until refreshed. ``settings_valid`` falls within 4 cycles of the assertion
+and the ring copies of the status read 0 until refreshed, at most 16 ring cycles after release. The ``clk`` side of
+each status transfer is cleared too, so the first copy after release is taken after it. ``settings_valid`` falls within 4 cycles of the assertion
 at every node, so no new window is accepted. Windows already accepted complete and leave normally.
 
 After release each node transfers its defaults, or a value written since. ``settings_valid`` rises at most 16 ring

@@ -46,7 +46,8 @@ first grade layouts, and the clone's sign-off figures equal the work tree's (run
 signoff-grade125 from a fresh clone).
 
 What the grade changes at the ports is in the interface specification (125 MHz speed grade): every output beat
-leaves one cycle later, through the register slice, and ``s_axis_tready`` is unchanged cycle for cycle. The
+leaves one cycle later, through the register slice, and a first beat that waits for a free partition or record
+can be taken later than in release 1.2. The
 integration notes (125 MHz speed grade) give its clock figures, stream-port slacks and tolerances, and the
 partition budgets (doc/budgets.rst, Speed grade) were derived again for 8.0 ns and stay at 5.5 ns.
 

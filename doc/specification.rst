@@ -655,8 +655,8 @@ at most 12 runs taking under 40 s together.
        ``FIGURE window_interval_cycles N`` (cycles per window over the run, rounded up, so that 115 MHz divided by
        it reaches 112,000 bursts/s). Gives the activity for power.
    * - ``+test=doppler``
-     - Doppler at 0, +-4.4 and +-4.5 kHz with both NRZI start levels at the lowest specified SNR, Es/N0 = 15 dB
-       (see the receiver performance in the algorithm notes).
+     - Doppler at 0, +-4.4 and +-4.5 kHz with both NRZI start levels at Es/N0 = 15 dB, the lowest level at which
+       the model's performance run showed no bit error (see the receiver performance in the algorithm notes).
    * - ``+test=span``
      - Timing at both ends of the search span, a preamble at the first sample on the first window after reset and
        after a window with a strong tail.
