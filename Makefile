@@ -313,8 +313,6 @@ endef
 
 $(eval $(call handoff_views,demod_part,$(BUILD_DIR),$(HANDOFF_DIR),handoff))
 $(eval $(call handoff_views,neiva_demod,$(BUILD_DIR),$(HANDOFF_DIR),handoff))
-.PHONY: handoff-release-1.1
-handoff-release-1.1: handoff-demod_part handoff-neiva_demod
 
 # H-TREE TABLE AND BLOCK PICTURE
 # The buffer table of doc/htree.rst is written from the final top database and committed with the document.
@@ -361,7 +359,6 @@ $(addprefix ci-constraints-,$(CI_MODES)): ci-constraints-%: $(BUILD_DIR)/demod_p
 	grep -E '^ci:' $(BUILD_DIR)/demod_part/ci_$*.log
 
 # Floorplan and scan targets of each level, at the floorplan (utilization) and after placement (chains).
-# The ECO layouts are checked at their final stage.
 LEVELS ?= demod_part neiva_demod
 FLOORPLAN_STAGES ?= 3_floorplan 5_place
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/$(lastword $(FLOORPLAN_STAGES)).odb)
@@ -441,15 +438,15 @@ include flow/compact.mk
 include flow/grade125.mk
 
 # SIGN-OFF
-# Release 1.2: the ECO levels from the committed sources and patches, the sign-off tool on each, then the
-# project's own checks on the ECO layouts. The partition's sign-off runs while the top is patched; the top's waits
-# for it, since its levels check reads the partition's verdict on the same GDS. Every part runs and leaves its exit
-# status; the target fails if any failed. signoff-release-1.1 signs off the release 1.1 layouts the same way.
+# Release 1.2: both levels from the committed sources and patches, the sign-off tool on each, then the project's
+# own checks on its layouts. The partition's sign-off runs while the top is built; the top's waits for it, since
+# its levels check reads the partition's verdict on the same GDS. Every part runs and leaves its exit status; the
+# target fails if any failed.
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS := scan-sim four-state flat-timing check-tm2-spacing check-floorplan check-kept-registers check-hold-buffers
 .PHONY: signoff signoff-eco-parts signoff-demod_part_eco signoff-neiva_demod_eco signoff-eco-own-checks
-.PHONY: signoff-release-1.1 signoff-parts signoff-demod_part signoff-neiva_demod signoff-own-checks own-checks own-checks-fail
+.PHONY: own-checks own-checks-fail
 
 # $(call signoff_parts,TARGET,PARTS)
 define signoff_parts
@@ -480,22 +477,6 @@ signoff-neiva_demod_eco: eco-handoff-neiva_demod signoff-demod_part_eco
 
 signoff-eco-own-checks: eco-handoff
 	$(MAKE) --no-print-directory eco-own-checks; echo $$? > $(SIGNOFF_OUT)/eco-own-checks.status
-
-signoff-release-1.1:
-	$(call signoff_parts,signoff-parts,demod_part neiva_demod own-checks)
-
-signoff-parts: signoff-demod_part signoff-neiva_demod signoff-own-checks
-
-signoff-demod_part: handoff-demod_part
-	signoff run signoff/demod_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/demod_part; \
-	  echo $$? > $(SIGNOFF_OUT)/demod_part.status
-
-signoff-neiva_demod: handoff-neiva_demod signoff-demod_part
-	signoff run signoff/neiva_demod.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/neiva_demod; \
-	  echo $$? > $(SIGNOFF_OUT)/neiva_demod.status
-
-signoff-own-checks: handoff-release-1.1
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS); echo $$? > $(SIGNOFF_OUT)/own-checks.status
 
 own-checks: $(OWN_CHECKS)
 
