@@ -73,7 +73,7 @@ reason = "request, acknowledge and loaded flags of the settings and status trans
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_settings.hold_q_sg*g*_dfrbpq_*_Q_*", "u_ring.u_settings.hold_q_sg13g2_dfrbpq_1_Q", "u_search.thr_hi_eq_q_sg13g2_dfrbpq_1_Q_D_sg13g2_nor4_1_Y_A_sg13g2_or2_1_X_B_sg13g2_o21ai_1_Y_A2_sg13g2_dfrbpq_1_Q_D_sg13g2_mux2_1_X_A0_sg13g2_dfrbpq_1_Q_D_sg13g2_mux2_1_X_A0_sg13g2_dfrbpq_1_Q", "u_ring.u_access.read_shift_q_sg13g2_dfrbpq_1_Q_22_D_sg13g2_o21ai_1_Y_A2_sg13g2_a221oi_1_Y_B2_sg13g2_o21ai_1_A1_Y_sg13g2_dfrbpq_1_D"]
+from = ["u_ring.u_settings.hold_q_sg*g*_dfrbpq_*_Q_*", "u_ring.u_settings.hold_q_sg13g2_dfrbpq_1_Q", "u_search.thr_hi_eq_q_sg13g2_dfrbpq_1_Q_D_sg13g2_nor4_1_Y_B_sg13g2_nand2b_1_Y_B_sg13g2_nor2_1_Y_B_sg13g2_o21ai_1_Y_A2_sg13g2_dfrbpq_1_Q_D_sg13g2_mux2_1_X_A0_sg13g2_dfrbpq_1_Q_D_sg13g2_mux2_1_X_A0_sg13g2_dfrbpq_1_Q", "u_ro.words_q_sg13g2_dfrbpq_1_Q_6_D_sg13g2_a21oi_1_Y_A1_sg13g2_dfrbpq_1_Q_D_sg13g2_mux2_1_X_A0_sg13g2_dfrbpq_1_Q_D_sg13g2_mux2_1_X_A0_sg13g2_dfrbpq_1_Q"]
 reason = "settings held in ring_clk while the request is up; the clk copy loads on the synchronized request (two of the held bits, whose output nets synthesis leaves unnamed, take their names from the logic around them, so the names change with the netlist)"
 
 [[crossing]]

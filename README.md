@@ -99,9 +99,10 @@ the design off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command, in three lanes side by side within 15 threads: `signoff run --only lock,design,bench,coverage,mutants` on both release levels; the model self-test, the RTL equivalence with the frozen modules, and for release 1.2 the patches applied, `signoff run --only lock,design,bench` on both ECO configurations and the handshake proof; `demod_part` placed at CI effort with its constraint, macro and supply checks in both modes, the floorplan check and the lane-register count, and `signoff run --early` on its placement and on the top's netlist with the partition's views from that placement; for release 1.3 `signoff run --only lock,design` on both compact configurations (their benches are release 1.2's), the compact partition placed at CI effort with its floorplan check, and `signoff run --early` on both compact levels in the same way; for release 1.4 the grade's patches applied, `signoff run --only lock,design,bench,coverage,mutants` on both grade configurations, the grade partition placed at CI effort with its floorplan check, and `signoff run --early` on both grade levels. Each part leaves its log and exit status in `build/ci`, and the logs of failed parts are printed |
-| `make` or `make handoff` | every stage of both release levels, the release 1.2 ECO of each and its hand-off views in `build/eco/handoff/LEVEL/`: GDS, abstract LEF, Liberty at slow, typical and fast, netlists, SPEF per corner and SDC per mode (doc/handoff.rst); `make handoff-release-1.1` gives the release 1.1 views in `build/handoff/LEVEL/` |
-| `make signoff` | everything `make` builds, `signoff run --record` on `demod_part_eco` (while the top is patched) and then on `neiva_demod_eco`, and the project's own checks on the ECO layouts (scan shift, four-state run, flat timing, TopMetal2 spacing, floorplan, lane registers, hold and delay cells); `make signoff SIGNOFF_RECORD=--release` runs sign-off with the release bars instead, and `make signoff-release-1.1` does the same for the release 1.1 configurations and layouts |
+| `.ci/run` (runs `make ci`) | the test command, in three lanes side by side within 15 threads: `signoff run --only lock,design,bench,coverage,mutants` on both release levels; the model self-test, the RTL equivalence with the frozen modules, and for release 1.2 the patches applied, `signoff run --only lock,design,bench` on both release 1.2 configurations (their benches include the status and gap cases) and the handshake proof; `demod_part` placed at CI effort with its constraint, macro and supply checks in both modes, the floorplan check and the lane-register count, and `signoff run --early` on its placement and on the top's netlist with the partition's views from that placement; for release 1.3 `signoff run --only lock,design` on both compact configurations (their benches are release 1.2's), the compact partition placed at CI effort with its floorplan check, and `signoff run --early` on both compact levels in the same way; for release 1.4 the grade's patches applied, `signoff run --only lock,design,bench,coverage,mutants` on both grade configurations, the grade partition placed at CI effort with its floorplan check, and `signoff run --early` on both grade levels. Each part leaves its log and exit status in `build/ci`, and the logs of failed parts are printed |
+| `make` or `make handoff` | release 1.2: both levels synthesized from `build/eco/src` and laid out in `build/eco/LEVEL` with the release's stage rules (an inner make, flow/eco.mk), and their hand-off views in `build/eco/handoff/LEVEL/`: GDS, abstract LEF, Liberty at slow, typical and fast (each from its corner's parasitics), netlists, SPEF per corner and SDC per mode (doc/handoff.rst) |
+| `make eco-layouts`, `make eco-images` | the release 1.2 layouts alone, and their pictures |
+| `make signoff` | everything `make` builds, `signoff run --record` on `demod_part_eco` (while the top is built) and then on `neiva_demod_eco`, and the project's own checks on the release 1.2 layouts (`make eco-own-checks`: scan shift, four-state run, flat timing, TopMetal2 spacing, floorplan, lane registers, hold and delay cells); `make signoff SIGNOFF_RECORD=--release` runs sign-off with the release bars instead |
 | `make compact`, `make handoff-compact` | release 1.3: both levels of the compact derivative in `build/compact/LEVEL` (synthesis of release 1.2's sources, then the release stages with the settings of flow/compact), and their hand-off views in `build/compact/handoff/LEVEL/` |
 | `make signoff-compact` | everything `make compact` builds, `signoff run --record` on `demod_part_compact` and then `neiva_demod_compact`, and the own checks on the compact layouts (`make compact-own-checks`); `SIGNOFF_RECORD=--release` as for `make signoff` |
 | `make compact-groute-trial` | the compact partition placed and routed globally, with the router's report, usage over capacity per layer in the lane and matched-filter region and a congestion and density map (`build/compact/demod_part/groute_trial/`) |
@@ -112,17 +113,14 @@ the design off.
 | `make grade125-equiv-rtl`, `make equiv-stream-in` | the grade's ACS and phase-loop modules and its stream-input logic proved equal to release 1.2's (each with a `-fails` target) |
 | `make grade125-footprint` | the grade's outline and signal pins compared with release 1.2's final DEFs |
 | `make grade125-integration-timing`, `make grade125-final-groups` | from the grade's flat timing, its integration tables (doc/integration_timing_grade125.inc) and partition port slack table (doc/budgets_slack_grade125.inc); the trial's path groups and each SRAM port's clock arrival against its output registers on the final databases of the grade and of release 1.2, on the extraction that equals sign-off's (`build/*/LEVEL/final_groups.rpt`; `make grade125-sram-clock` checks the grade's, and `make grade125-sram-clock-fails` must fail on release 1.2's) |
-| `make release-stage-inputs` | `scripts/release_stage_inputs.sh` on the release and the compact layouts |
+| `make release-stage-inputs` | `scripts/release_stage_inputs.sh` on the release 1.2 and the compact layouts |
 | `scripts/release_stage_inputs.sh` | writes every release stage stamp again from the working tree and fails if any differs from the last release build's |
-| `make eco-src`, `make eco-synth` | the release RTL and benches copied to `build/eco/src` with the patches of eco/ applied (a patch that needs fuzz or offset fails), the copy synthesized, and each level's equivalence reference (the release synthesis with the same patch, scripts/eco_netlist_patch.py) |
+| `make eco-src` | the release RTL and benches copied to `build/eco/src` with the patches of eco/ applied in order (a patch that needs fuzz or offset fails): the settings reload fix, the status copies around resets and the window-time assertion, each with its bench cases |
 | `make proof-settings`, `make proof-settings-fails`, `make settings-cex` | the settings handshake proof on the patched and the release 1.1 module, its failing case, and the counterexample table of tests/cases/settings_proof |
-| `make func-eco-LEVEL`, `make eco-gds-LEVEL`, `make eco-views-LEVEL`, `make eco-image-LEVEL` | the ECO of a level on its release database with its figures against the release, its GDS, views and picture |
-| `make eco-noop-demod_part`, `make eco-noop-demod_part-fails` | the routing method proved as a no-op ECO on the release partition, and its checks refusing bad inputs |
-| `make eco-scan-sim`, `make eco-scan-fails` | scan shift on the ECO layouts with their chain reports, and the refused bad inputs |
-| `make eco-own-checks` | the project's own checks on the ECO layouts, as `make signoff` runs them |
+| `make eco-own-checks`, `make eco-integration-timing` | the project's own checks on the release 1.2 layouts, as `make signoff` runs them, and the integration notes' tables from their flat timing |
 | `make own-checks-fail` | each of the project's own checks refusing a bad input |
-| `make place`, `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make size-LEVEL`, `make final-LEVEL` | the flow up to one stage; each stage reruns only when the content of its inputs changes |
-| `make flat-timing` | timing across both levels in both modes with each level's SPEF, the clock-tree targets, the stream ports from the mean arrival at the top's registers and each partition port group in its four contexts |
+| `make place`, `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make size-LEVEL`, `make final-LEVEL` | the flow up to one stage in `build/LEVEL`, for the RTL of rtl/ without the patches (CI places the partition so); each stage reruns only when the content of its inputs changes, and release 1.2's inner make runs the same targets in `build/eco` |
+| `make flat-timing` | timing across both levels in both modes, each corner with each level's parasitics of that corner, the clock-tree targets, the stream ports from the mean arrival at the top's registers and each partition port group in its four contexts |
 | `make flat-excerpt`, `make budgets-slack`, `make integration-timing` | from the flat timing logs: a short excerpt for runs/, the partition port-group slack table of doc/budgets.rst and the clock latency, stream port slack and tolerance tables of doc/integration.rst (the last two with `FLAT_LAYOUTS` naming the layouts) |
 | `make check-tm2-spacing` | TopMetal2 wide-line spacing (TM2.bR) on both GDS files |
 | `make scan-sim` | shifts a pattern through every scan chain of both final netlists (Verilator) and checks the chain order |
