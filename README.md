@@ -60,6 +60,17 @@ Figures of the targets table) says why.
 | 1.1 | release 1.0's layouts, with the partition's own bench and antenna areas in the abstracts | c3ca692 | SIGNOFF PASS at both levels with the release bars, and in one `make signoff` from a fresh clone | [runs/r13_release_1_1.rst](runs/r13_release_1_1.rst) |
 | 1.0 | the first release build of both levels | 14df40b | not signed off: SIGNOFF FAIL on the partition's mutant score (24 of 30 against 26) and on the top's levels check with it | [runs/r12_release.rst](runs/r12_release.rst) |
 
+The sources after these releases hold three mends of releases 1.2 to 1.4: the status copies around resets
+(eco/status_copies_rtl.patch), the window-time assertion on gapped input (eco/window_time_rtl.patch), each with its
+bench cases (`+test=status_gap`), and timing views and flat timing on each corner's parasitics
+(flow/lib/corner_spef.tcl). Release 1.2 is now laid out from its sources with the release's stage rules
+(flow/eco.mk) rather than patched into release 1.1's databases; the functional ECO's rules and scripts
+(flow/func_eco.mk, flow/lib/func_eco*, scripts/eco_netlist_patch.py) are outside the build and CI, and run at
+273ad9d. These layouts are not yet signed off: the releases in the table are those of their commits. Of the new
+layouts, only release 1.2's partition has been judged, SIGNOFF PASS in a `--record` run (29 checks passed, +0.038
+ns setup, +0.052 ns hold); its top, the compact and the grade layouts, their flat timing on corner parasitics and
+the own checks have not run to the end.
+
 Release 1.4 was first declared at 5bb9b0c with one clock target open (two partition SRAMs clocked after their
 earliest output registers); its partition was built again with that target met, and both levels signed off again
 (runs/r17_sram_clock.rst).
