@@ -77,6 +77,10 @@ endif
 
 # In the inner make only.
 ifeq ($(FLOW_VARIANT),compact)
+# The top's stages after the link read the partition's views too, as in the speed grade (flow/grade125.mk), so
+# that a partition built again gives a top built again on its views.
+$(foreach stage,5_place 6_cts 7_groute 9_eco 10_size,$(eval $(BUILD_DIR)/neiva_demod/$(stage).stamp: $(PARTITION_VIEW_FILES)))
+
 # The integration notes' clock, port and tolerance tables of the compact layouts, from their flat timing run.
 .PHONY: integration-timing-compact
 integration-timing-compact: scripts/flat_excerpt.py
