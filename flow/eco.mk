@@ -64,6 +64,14 @@ eco-integration-timing:
 	+$(ECO_MAKE) integration-timing FLAT_LAYOUTS="release 1.2 layouts (runs/r18_status_copies.rst)"
 endif
 
+# DRIVE ECO OF THE TOP
+# In the inner make, the release 1.2 top's sizing stage ends with the drive ECO (flow/eco/drive_eco.tcl), which
+# mends the slew and capacitance violations that its extraction shows.
+ifdef ECO_LAYOUT
+$(BUILD_DIR)/neiva_demod/10_size.stamp: flow/eco/size_drive.sh flow/eco/drive_eco.tcl flow/lib/drive_repair.tcl
+$(BUILD_DIR)/neiva_demod/10_size.odb: SIZE_COMMAND = flow/eco/size_drive.sh $(OPENROAD_ROUTE)
+endif
+
 # SETTINGS HANDSHAKE PROOF
 # settings_transfer at a width of 2 with free clocks, resets and first synchronizer stages. Every property must
 # hold on the patched module, and the release 1.1 module must give a counterexample, whose event table is kept in
