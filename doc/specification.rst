@@ -608,10 +608,10 @@ derates, scan flops and clock gates.
   clock pin no later than its output registers. The tree builder's delay chains on the SRAM clock pins are sized
   at the tree stage on estimated wires, which misread the SRAM arrivals by up to 0.3 ns, so the grade partition's
   ECO stage shortens them on the routed arrivals, to one buffer's delay ahead of the earliest output register
-  (flow/grade125/demod_part/hooks/eco.tcl). On the grade layouts every SRAM clock pin arrives 0.117 to 0.233 ns
+  (flow/grade125/demod_part/hooks/eco.tcl). On the grade layouts every SRAM clock pin arrives 0.104 to 0.225 ns
   ahead of its earliest output register in the partition and over 1 ns ahead at the top, and the SRAM reads'
-  worst setup slack is +0.356 ns (runs/r17_sram_clock.rst; the first grade partition had ``u_bm`` and ``u_surv``
-  0.199 and 0.066 ns late, runs/r16_grade125.rst).
+  worst setup slack is +0.331 ns (runs/r18_status_copies.rst; the first grade partition had ``u_bm`` and
+  ``u_surv`` 0.199 and 0.066 ns late, runs/r16_grade125.rst).
 - A partition port path keeps 8.0 - 0.25 - 5.5 = 2.25 ns inside, and a hop between two partitions then has
   8.0 - 0.25 - 2 x 2.25 = 3.25 ns for the top's wire and the offset between the taps. On the grade layouts the
   worst hop used 4.15 ns of its 7.75 ns, about 1.8 ns on each partition's side and 0.55 ns on the top's, so any

@@ -84,7 +84,7 @@ $(foreach stage,5_place 6_cts 7_groute 9_eco 10_size,$(eval $(BUILD_DIR)/neiva_d
 # The integration notes' clock, port and tolerance tables of the compact layouts, from their flat timing run.
 .PHONY: integration-timing-compact
 integration-timing-compact: scripts/flat_excerpt.py
-	$(FLAT_EXCERPT) $(FLAT_DIR) --layouts "compact layouts (runs/r15_compact.rst)" --make-target compact-integration-timing \
+	$(FLAT_EXCERPT) $(FLAT_DIR) --layouts "compact layouts (runs/r18_status_copies.rst)" --make-target compact-integration-timing \
 	  --integration-table doc/integration_timing_compact.inc
 
 $(BUILD_DIR)/demod_part/groute_trial/trial.rpt: $(BUILD_DIR)/demod_part/5_place.odb flow/compact/groute_trial.tcl \

@@ -59,9 +59,16 @@ eco-handoff-neiva_demod: eco-layout-neiva_demod
 eco-own-checks: eco-handoff
 	+$(ECO_MAKE) -k $(OWN_CHECKS)
 
-# Tables of the integration notes from the release 1.2 layouts' flat timing.
+# Tables of the integration notes and the partition budgets from the release 1.2 layouts' flat timing.
 eco-integration-timing:
-	+$(ECO_MAKE) integration-timing FLAT_LAYOUTS="release 1.2 layouts (runs/r18_status_copies.rst)"
+	+$(ECO_MAKE) eco-integration-tables
+
+else
+.PHONY: eco-integration-tables
+eco-integration-tables: scripts/flat_excerpt.py
+	$(FLAT_EXCERPT) $(FLAT_DIR) --layouts "release 1.2 layouts (runs/r18_status_copies.rst)" \
+	  --make-target eco-integration-timing --integration-table doc/integration_timing.inc \
+	  --slack-table doc/budgets_slack.inc --slack-target eco-integration-timing
 endif
 
 # DRIVE ECO OF THE TOP

@@ -213,7 +213,7 @@ correlate-demod_part correlate-neiva_demod: correlate-%: $(BUILD_DIR)/%/$(CORREL
 # layouts, from their flat timing run.
 .PHONY: integration-timing-grade125
 integration-timing-grade125: scripts/flat_excerpt.py
-	$(FLAT_EXCERPT) $(FLAT_DIR) --layouts "grade layouts (runs/r17_sram_clock.rst)" --make-target grade125-integration-timing \
+	$(FLAT_EXCERPT) $(FLAT_DIR) --layouts "grade layouts (runs/r18_status_copies.rst)" --make-target grade125-integration-timing \
 	  --integration-table doc/integration_timing_grade125.inc \
 	  --slack-table doc/budgets_slack_grade125.inc --slack-target grade125-integration-timing
 
@@ -240,12 +240,12 @@ grade125-final-groups:
 	  grep -h '^sram clock:' $$dir/sram_clock.log | tee -a $$dir/final_groups.rpt; \
 	done
 
-# With release 1.2's layouts, whose u_bm and u_surv are clocked 0.157 and 0.148 ns after their earliest output
-# registers, the SRAM clock check must fail on those two ports.
+# With release 1.2's layouts, whose u_surv is clocked 0.129 ns after its earliest output register (release 1.2 has
+# no such target), the SRAM clock check must fail on that port.
 .PHONY: grade125-sram-clock-fails
 grade125-sram-clock-fails: grade125-final-groups
 	! scripts/check_sram_clock.py $(ECO_DIR)/demod_part/final_groups.rpt > $(GRADE_DIR)/sram_clock_fails.log
-	grep -E '^FAIL: sram clock: .*: 2 of 4 SRAM ports clocked after .*u_bm.u_mem A_CLK.*u_surv.u_mem A_CLK' \
+	grep -E '^FAIL: sram clock: .*: 1 of 4 SRAM ports clocked after .*u_surv.u_mem A_CLK' \
 	  $(GRADE_DIR)/sram_clock_fails.log
 
 # RELEASE STAGE INPUTS
