@@ -136,7 +136,7 @@ Slack in the placed contexts
 The flat timing script (``make flat-timing``) reports, for every port group of each partition instance, the worst
 setup and hold slack of the paths through that instance's pins. These are figures for information, because the
 script's flat setup and hold judgement covers the same paths. A group that the constraints time but that has no
-path in the flat design is reported as "no path". The table is written by ``make budgets-slack`` from a flat timing
+path in the flat design is reported as "no path". The table is written by ``make eco-integration-timing`` from release 1.2's flat timing
 folder, and each path through a hop is counted at both partitions that it joins.
 
 Note that the scan flops' setup and hold checks at the scan input do not depend on ``scan_en``, and those at the data
@@ -155,8 +155,9 @@ path to ``clk`` and its 40 ns bound into ``ring_clk``. A port path inside the pa
 8.0 - 0.25 - 5.5 = 2.25 ns.
 
 The budgets were derived again from the grade layouts (runs/r16_grade125.rst, Partition port budgets at 8.0 ns),
-and once more on the layouts with the partition's SRAM clock chains trimmed (runs/r17_sram_clock.rst), which the
-table below shows. Inside the grade partition the worst sample-chain port paths use about 1.82 ns (``smp_out_*``)
+and once more on the layouts with the partition's SRAM clock chains trimmed (runs/r17_sram_clock.rst), whose
+figures this paragraph gives. The table below is the flat timing of the grade's present layouts
+(runs/r18_status_copies.rst), on which the budgets were not derived again. Inside the grade partition the worst sample-chain port paths use about 1.82 ns (``smp_out_*``)
 and 1.78 ns (``smp_in_*``) of their 2.25 ns at the slow corner, and the flat timing's worst hop (``u_part1`` to
 ``u_part2``) uses 4.15 ns of the 7.75 ns, which leaves about 0.55 ns for the top's wire and the offset between the
 two taps. An outside budget holds on both sides of such a hop from 1.82 + 0.55 = 2.37 ns up to

@@ -12,7 +12,10 @@ G-5), whose status is that of the grade's runs (runs/r16_grade125.rst, runs/r17_
 are named by their ``+test`` argument.
 The status column gives the state after the release 1.1 sign-off (runs/r13_release_1_1.rst), on the layouts of
 the release run (runs/r12_release.rst), with the top's bench at 15 of 15 items passed and the partition's own
-bench (tb/demod_part_tb.sv) at 14 of 14.
+bench (tb/demod_part_tb.sv) at 14 of 14. Releases 1.2 to 1.4 were later laid out again from sources with the
+status copies and the window-time assertion mended and timed on each corner's parasitics
+(runs/r18_status_copies.rst); the E, D and G rows give the status measured on their earlier layouts, and the new
+layouts' figures are in that record and in doc/releases.rst.
 
 .. list-table::
    :header-rows: 1

@@ -140,34 +140,30 @@ function.
      - Each partition
      - Top segment
      - Length
-   * - 0
-     - ``clk``
-     - 834
-     - 123
-     - 3,459
-   * - 1, 5 and 6
+   * - 0, 1, 2, 4 and 5
      - ``clk``
      - 835
      - 124
      - 3,464
-   * - 2 and 4
-     - ``clk``
-     - 834
-     - 124
-     - 3,460
    * - 3
      - ``clk``
      - 835
-     - 123
-     - 3,463
+     - 125
+     - 3,465
+   * - 6
+     - ``clk``
+     - 836
+     - 125
+     - 3,469
    * - 7
      - ``ring_clk``
-     - 252
-     - 237
-     - 1,245
+     - 254
+     - 239
+     - 1,255
 
-The lengths are from the scan shift simulation on the final netlists of the release layouts
-(runs/r12_release.rst), the same as in the closure layouts. After ``length`` shift cycles, ``scan_out[i]`` shows the bit that entered at ``scan_in[i]``, with no inversion.
+The lengths are from the scan shift simulation on the final netlists of the release 1.2 layouts
+(runs/r18_status_copies.rst), which the compact layouts' chains equal. The grade's chains are 869 flops in each
+partition (870 in chain 6), and 3,612 to 3,617 flops long at the top (chain 7: 254 and 1,255). After ``length`` shift cycles, ``scan_out[i]`` shows the bit that entered at ``scan_in[i]``, with no inversion.
 
 Power
 -----
