@@ -415,3 +415,57 @@ corners. Overflow and DRC are not measured before routing.
      - SIGNOFF PASS at both grade levels, every own check passing; top database, netlists and GDS equal to the
        signed-off ones, the partition's netlists, DEF, views and GDS equal and its .odb file different in bytes
        (runs/r17_sram_clock.rst)
+   * - r18_status_copies (release 1.2)
+     - demod_part
+     - from the mended sources (place density 0.65); GDS and views on corner parasitics; ``signoff run --record`` then ``--release``
+     - +0.038, sign-off
+     - 0
+     - +0.052 (fast), sign-off
+     - 0
+     - 0 (sign-off decks, 3 of 3)
+     - 975,456 um2 of cells, 56.7%; SIGNOFF PASS in both runs
+   * - r18_status_copies (release 1.2)
+     - neiva_demod
+     - from the mended sources on the new views, sizing then the drive ECO (one buffer, one resize); flat timing 84 of 84 on corner parasitics; ``--record`` then ``--release``
+     - +0.304, sign-off; +0.089 (flat)
+     - 0
+     - +0.067 (fast), sign-off; +0.052 (flat, fast)
+     - 0
+     - 0 (sign-off decks, 3 of 3)
+     - 128,225 um2 of cells; SIGNOFF PASS in both runs; 3,857 cycles a window
+   * - r18_status_copies (compact)
+     - demod_part
+     - from the mended sources, sizing hook giving larger drives to SRAM input drivers (4 cells); ``--record`` then ``--release``
+     - +0.179, sign-off
+     - 0
+     - +0.081 (fast), sign-off
+     - 0
+     - 0 (sign-off decks, 3 of 3)
+     - 970,183 um2 of cells, 67.4%; SIGNOFF PASS in both runs
+   * - r18_status_copies (compact)
+     - neiva_demod
+     - from placement on the new views; flat timing 84 of 84 on corner parasitics; ``--record`` then ``--release``
+     - +0.169, sign-off; +0.169 (flat)
+     - 0
+     - +0.072 (fast), sign-off; +0.072 (flat, fast)
+     - 0
+     - 0 (sign-off decks, 3 of 3)
+     - 127,721 um2 of cells; SIGNOFF PASS in both runs; 3,857 cycles a window
+   * - r18_status_copies (grade)
+     - demod_part
+     - from the mended sources with patches/grade125; SRAM clock chains trimmed (4 buffers out); ``--record`` then ``--release``
+     - +0.205, sign-off
+     - 0
+     - +0.101 (fast), sign-off
+     - 0
+     - 0 (sign-off decks, 3 of 3)
+     - 1,000,144 um2 of cells, 57.7%; SIGNOFF PASS in both runs
+   * - r18_status_copies (grade)
+     - neiva_demod
+     - placement hook freeing two fixed registers for legalization; flat timing 84 of 84 on corner parasitics; ``--record`` then ``--release``
+     - +0.361, sign-off; +0.340 (flat)
+     - 0
+     - +0.062 (fast), sign-off; +0.062 (flat, fast)
+     - 0
+     - 0 (sign-off decks, 3 of 3)
+     - 138,254 um2 of cells; SIGNOFF PASS in both runs; 1,024 cycles a window, 122,070 bursts/s

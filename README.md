@@ -17,73 +17,65 @@ open points are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and measured results
 
-Every figure is release 1.2's, measured on its ECO layouts by the runs of runs/r14_settings_eco.rst (`signoff run
---record` and then `--release` on `demod_part_eco` and `neiva_demod_eco`, whose record runs wrote runs/signoff.csv)
-and by the own checks of `make signoff` from a fresh clone. Timing is at the slow corner unless a corner is named.
-A figure marked "in release 1.1" was not recorded again for release 1.2, and doc/releases.rst (Release 1.2,
-Figures of the targets table) says why.
+Every figure is release 1.2's, measured on its layouts by the runs of runs/r18_status_copies.rst: `signoff run
+--record` and then `--release` on `demod_part_eco` and `neiva_demod_eco`, whose record runs wrote runs/signoff.csv,
+and the own checks (`make eco-own-checks`), whose flat timing reads each level's parasitics of its corner. Timing
+is at the slow corner unless a corner is named.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | window time, first beat to burst TLAST | at most 4,096 cycles | 3,857 cycles; 3,714 at a partition's ports (first loaded beat to the last soft word) | top bench and partition bench, `+test=workload` |
 | block rate, 115 MHz / `window_interval_cycles` | at least 112,000 bursts/s | 112,305 (1,024 cycles a window) | bench, `+test=workload` |
-| partition die area (goal) | at most 2,640,000 um2 | 1,885.44 x 1,387.26 um, 2,615,595 um2 in release 1.1 | `signoff run`, placement |
-| top die area (goal) | at most 11,850,000 um2 | 3,830.40 x 3,065.58 um, 11,742,398 um2 in release 1.1 | `signoff run`, placement |
-| partition cells (estimate) | about 17,000; sign-off bar 51,000 | 46,458 synthesised; 46,403 logic cells in the final netlist and 61,697 placed in release 1.1, before the ECO's 10 | `signoff run`, size |
-| top cells (estimate) | about 12,000 | 3,389 synthesised; 5,968 placed in release 1.1, before the ECO's 11 | `signoff run`, size |
-| die aspect ratio | about 1.25:1 | 1.249:1 in release 1.1 | `signoff run`, placement |
+| partition die area (goal) | at most 2,640,000 um2 | 1,885.44 x 1,387.26 um, 2,615,595 um2 | `signoff run`, placement |
+| top die area (goal) | at most 11,850,000 um2 | 3,830.40 x 3,065.58 um, 11,742,398 um2 | `signoff run`, placement |
+| partition cells (estimate) | about 17,000; sign-off bar 51,000 | 46,413 synthesised; 46,368 logic cells in the final netlist and 61,146 placed | `signoff run`, size |
+| top cells (estimate) | about 12,000 | 3,388 synthesised; 6,030 placed | `signoff run`, size |
+| die aspect ratio | about 1.25:1 | 1.249:1 | `signoff run`, placement |
 | line and branch coverage of the bench | 90% each | partition 99.6% / 99.0% (its own bench); top 99.6% / 99.4% | `signoff run`, coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 19 of 20; top 28 of 30 and 15 of 20 | `signoff run`, mutants |
-| setup and hold slack, every corner and mode | not negative | partition +0.056 / +0.107 ns; top +0.203 / +0.065 ns | `signoff run`, slack |
-| flat setup and hold across both levels, all four partition contexts | not negative | +0.388 / +0.164 ns (slow), +2.600 / +0.067 ns (fast), both modes, 84 of 84 judgements | `make eco-own-checks` |
-| H-tree tap spread | at most 150 ps | 67 ps; 46 ps (typ) and 35 ps (fast) in release 1.1 | `make eco-own-checks` |
-| insertion delay, `clk` pin to any flop | at most 5.1 ns | 4.223 ns (slow) and 1.937 ns (fast) in release 1.1 | `make eco-own-checks` |
-| skew inside a partition / the top's tree / across the block | 0.5 / 0.5 / 0.8 ns | 0.385 / 0.383 ns in release 1.1; 0.537 ns across the block | `make eco-own-checks` |
-| mean latency difference of the levels | at most 0.15 ns | 0.040 ns (slow), 0.061 ns (typ) and 0.056 ns (fast) in release 1.1 | `make eco-own-checks` |
-| latency window from the taps | at most 0.65 ns | 0.470 ns (slow), 0.305 ns (typ) and 0.225 ns (fast) in release 1.1 | `make eco-own-checks` |
-| stream ports from the mean arrival at the top's registers | not negative | least margin +0.142 ns (`s_axis_*` input hold, fast) and the top's registers 3.717 ns from the `clk` pin at the slow corner, in release 1.1 (doc/integration.rst) | `make eco-own-checks` |
-| hold and delay cells | under 10% of cell area | 1.89% (partition), 1.47% (top) | `make eco-own-checks` |
-| static IR drop | 1.5% a level | 0.098% (partition); 0.102% (top) | `signoff run`, ir |
-| power on the workload | none | 57.9 mW (partition), 240.5 mW (top) | `signoff run`, power |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um beside lines over 5 um for 50 um | the top's 4,516 TopMetal2 shapes pass; the partition has none | `make eco-own-checks` |
-| scan chains flush, in the planned order | every chain, both levels | every chain with 0 mismatches; chains 4 and 7 at 836 and 254 flops in the partition and 3,470 and 1,255 at the top (1,688 and 6,956 shift cycles) | `make eco-scan-sim` |
+| setup and hold slack, every corner and mode | not negative | partition +0.038 / +0.052 ns; top +0.304 / +0.067 ns | `signoff run`, slack |
+| flat setup and hold across both levels, all four partition contexts | not negative | +0.089 / +0.288 ns (slow), +2.703 / +0.052 ns (fast), both modes, 84 of 84 judgements | `make eco-own-checks` |
+| H-tree tap spread | at most 150 ps | 71 ps (slow), 48 ps (typ), 34 ps (fast) | `make eco-own-checks` |
+| insertion delay, `clk` pin to any flop | at most 5.1 ns | 4.407 ns (slow), 1.943 ns (fast) | `make eco-own-checks` |
+| skew inside a partition / the top's tree / across the block | 0.5 / 0.5 / 0.8 ns | 0.394 / 0.338 / 0.524 ns | `make eco-own-checks` |
+| mean latency difference of the levels | at most 0.15 ns | 0.027 ns (slow), 0.041 ns (typ), 0.032 ns (fast) | `make eco-own-checks` |
+| latency window from the taps | at most 0.65 ns | 0.453 ns (slow), 0.291 ns (typ), 0.209 ns (fast) | `make eco-own-checks` |
+| stream ports from the mean arrival at the top's registers | not negative | least margin +0.158 ns (`s_axis_*` input hold, fast); the top's registers 3.890 ns from the `clk` pin at the slow corner (doc/integration.rst) | `make eco-own-checks` |
+| hold and delay cells | under 10% of cell area | 1.78% (partition), 1.52% (top) | `make eco-own-checks` |
+| static IR drop | 1.5% a level | 0.105% (partition), 0.106% (top) | `signoff run`, ir |
+| power on the workload | none | 56.3 mW (partition), 234.2 mW (top) | `signoff run`, power |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um beside lines over 5 um for 50 um | the top's 4,518 TopMetal2 shapes pass; the partition has none | `make eco-own-checks` |
+| scan chains flush, in the planned order | every chain, both levels | every chain with 0 mismatches; chains 4 and 7 at 835 and 254 flops in the partition and 3,464 and 1,255 at the top (1,688 and 6,954 shift cycles) | `make eco-own-checks` |
 | no unknown control output after reset | none | 0 of 1,313 samples | `make eco-own-checks` |
-| DRC, LVS, antennas, router | clean | partition DRC 3 of 3 with the kit's extra rules, LVS, routing, antennas; top DRC 3 of 3, LVS, routing, antennas | `signoff run` |
+| DRC, LVS, antennas, router | clean | partition DRC 3 of 3 with the kit's extra rules, LVS, routing, antennas; top DRC 3 of 3 with the kit's extra rules, LVS, routing, antennas | `signoff run` |
 
 ## Releases
 
 | Release | What it is | Commit | Verdict | Record |
 |---|---|---|---|---|
-| 1.4 | 125 MHz speed grade of release 1.2 on its outline and pins (patches/grade125), with the partition's SRAM clock chains trimmed on routed arrivals | 9983920 | SIGNOFF PASS at both grade levels (record and release runs, and one `make signoff-grade125` from a fresh clone) | [runs/r17_sram_clock.rst](runs/r17_sram_clock.rst), [runs/r16_grade125.rst](runs/r16_grade125.rst) |
-| 1.3 | compact derivative: release 1.2's design laid out again at 62% starting utilization | 94b0ad3 | SIGNOFF PASS at both compact levels (record and release runs, and one `make signoff-compact` from a fresh clone) | [runs/r15_compact.rst](runs/r15_compact.rst) |
-| 1.2 | the settings reload fix, as an ECO on both release 1.1 databases | 273ad9d | SIGNOFF PASS at both ECO levels (record and release runs, and one `make signoff` from a fresh clone) | [runs/r14_settings_eco.rst](runs/r14_settings_eco.rst) |
+| 1.4 | 125 MHz speed grade of release 1.2 on its outline and pins (patches/grade125), with the partition's SRAM clock chains trimmed on routed arrivals | a5e0065 | SIGNOFF PASS at both grade levels (record and release runs) | [runs/r18_status_copies.rst](runs/r18_status_copies.rst), [runs/r16_grade125.rst](runs/r16_grade125.rst) |
+| 1.3 | compact derivative: release 1.2's design laid out again at 62% starting utilization | a5e0065 | SIGNOFF PASS at both compact levels (record and release runs) | [runs/r18_status_copies.rst](runs/r18_status_copies.rst), [runs/r15_compact.rst](runs/r15_compact.rst) |
+| 1.2 | release 1.1's design with the settings reload fix, the status copies around resets and the window-time assertion mended, laid out from its sources | a5e0065 | SIGNOFF PASS at both levels (record and release runs) | [runs/r18_status_copies.rst](runs/r18_status_copies.rst) |
 | 1.1 | release 1.0's layouts, with the partition's own bench and antenna areas in the abstracts | c3ca692 | SIGNOFF PASS at both levels with the release bars, and in one `make signoff` from a fresh clone | [runs/r13_release_1_1.rst](runs/r13_release_1_1.rst) |
 | 1.0 | the first release build of both levels | 14df40b | not signed off: SIGNOFF FAIL on the partition's mutant score (24 of 30 against 26) and on the top's levels check with it | [runs/r12_release.rst](runs/r12_release.rst) |
 
-The sources after these releases hold three mends of releases 1.2 to 1.4: the status copies around resets
-(eco/status_copies_rtl.patch), the window-time assertion on gapped input (eco/window_time_rtl.patch), each with its
-bench cases (`+test=status_gap`), and timing views and flat timing on each corner's parasitics
-(flow/lib/corner_spef.tcl). Release 1.2 is now laid out from its sources with the release's stage rules
-(flow/eco.mk) rather than patched into release 1.1's databases; the functional ECO's rules and scripts
-(flow/func_eco.mk, flow/lib/func_eco*, scripts/eco_netlist_patch.py) are outside the build and CI, and run at
-273ad9d. These layouts are not yet signed off: the releases in the table are those of their commits. Of the new
-layouts, only release 1.2's partition has been judged, SIGNOFF PASS in a `--record` run (29 checks passed, +0.038
-ns setup, +0.052 ns hold); its top, the compact and the grade layouts, their flat timing on corner parasitics and
-the own checks have not run to the end.
-
-Release 1.4 was first declared at 5bb9b0c with one clock target open (two partition SRAMs clocked after their
-earliest output registers); its partition was built again with that target met, and both levels signed off again
-(runs/r17_sram_clock.rst).
+Releases 1.2 to 1.4 are the stage inputs of a5e0065; the commits after it add sign-off records, documents and
+check targets only. They were first declared at 273ad9d, 94b0ad3 and 9983920 (release 1.2 then an ECO on release
+1.1's databases), and those layouts hold three faults that the sources now mend: status copies that a read could
+find stale during and after a reset, a window-time assertion that stopped the simulation on a window with a legal
+input gap, and timing views and flat timing at nominal parasitics at every corner (doc/releases.rst). The
+functional ECO's rules and scripts that built the first release 1.2 (flow/func_eco.mk, flow/lib/func_eco*,
+scripts/eco_netlist_patch.py) stay in the tree outside the build and CI, and run at 273ad9d. No fresh-clone build
+of these layouts has been run.
 
 ## What the checks leave out
 
 `signoff run` prints a note wherever a check leaves something out or estimates it. The notes of the release 1.2
-runs (runs/r14_settings_eco.rst), which are those of release 1.1 with the figures of the patched netlists, for both
-levels unless a level is named, and what covers each instead:
+runs (runs/r18_status_copies.rst), for both levels unless a level is named, and what covers each instead:
 
 | Check | What it leaves out | Covered instead by |
 |---|---|---|
-| rtl (`demod_part`) | not a full proof: 178 of 20,594 compare points (170 of 20,582 in release 1.1), the ACS path metrics (`u_acs.metric`), rest on 20,000 random cycles | the bench on the synthesised and final netlists (gatesim) |
+| rtl (`demod_part`) | not a full proof: 178 of 20,600 compare points, the ACS path metrics (`u_acs.metric`), rest on 20,000 random cycles | the bench on the synthesised and final netlists (gatesim) |
 | equiv, rtl | compared with `scan_en` = 0 and `test_mode` = 0 only; `scan_out` not compared | `make scan-sim` on both final netlists |
 | DRC, LVS | the SRAMs are black boxes (the kit's layouts); at the top each `demod_part` is a black box | the kit's SRAM views; the partition's own sign-off run |
 | DRC | density is not checked, and no metal fill is inserted at either level | the chip's fill and DRC run (doc/integration.rst) |
@@ -128,7 +120,7 @@ the design off.
 | `scripts/release_stage_inputs.sh` | writes every release stage stamp again from the working tree and fails if any differs from the last release build's |
 | `make eco-src` | the release RTL and benches copied to `build/eco/src` with the patches of eco/ applied in order (a patch that needs fuzz or offset fails): the settings reload fix, the status copies around resets and the window-time assertion, each with its bench cases |
 | `make proof-settings`, `make proof-settings-fails`, `make settings-cex` | the settings handshake proof on the patched and the release 1.1 module, its failing case, and the counterexample table of tests/cases/settings_proof |
-| `make eco-own-checks`, `make eco-integration-timing` | the project's own checks on the release 1.2 layouts, as `make signoff` runs them, and the integration notes' tables from their flat timing |
+| `make eco-own-checks`, `make eco-integration-timing` | the project's own checks on the release 1.2 layouts, as `make signoff` runs them, and from their flat timing the integration notes' tables (doc/integration_timing.inc) and the partition port slack table (doc/budgets_slack.inc) |
 | `make own-checks-fail` | each of the project's own checks refusing a bad input |
 | `make place`, `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make size-LEVEL`, `make final-LEVEL` | the flow up to one stage in `build/LEVEL`, for the RTL of rtl/ without the patches (CI places the partition so); each stage reruns only when the content of its inputs changes, and release 1.2's inner make runs the same targets in `build/eco` |
 | `make flat-timing` | timing across both levels in both modes, each corner with each level's parasitics of that corner, the clock-tree targets, the stream ports from the mean arrival at the top's registers and each partition port group in its four contexts |
@@ -151,6 +143,7 @@ own checks) and the grade top's `--release` run, at commit 45ba45d 19 minutes 49
 on the machine, and at commit a4d1836 (the SRAM clock trim in) 19 minutes beside a fresh-clone `make
 signoff-grade125` (its top's sign-off run).
 
-Build products go to `build/`, which may be a link to a cache folder. From an empty build folder, `make signoff`
-took 237 minutes in release 1.2's clean run (doc/releases.rst, Release 1.2, Sign-off), and `make signoff-grade125`
-204 minutes (runs/r17_sram_clock.rst).
+Build products go to `build/`, which may be a link to a cache folder. The layouts of a5e0065 have not been built
+from an empty build folder; for the grade's previous layouts `make signoff-grade125` took 204 minutes from one
+(runs/r17_sram_clock.rst). In runs/r18_status_copies.rst, with other runs beside it, the release 1.2 partition's
+record run took 45 minutes at `-j 4`.
