@@ -408,9 +408,9 @@ check-kept-registers: $(BUILD_DIR)/demod_part/1_synth.v
 KEPT_FAILS_DIR := $(BUILD_DIR)/kept_fails
 check-kept-registers-fails:
 	rm -rf $(KEPT_FAILS_DIR) && mkdir -p $(KEPT_FAILS_DIR)/rtl $(KEPT_FAILS_DIR)/demod_part
-	for file in $(call rtl_files,demod_part); do sed 's/(\* keep \*) //' $$file > $(KEPT_FAILS_DIR)/$$file; done
+	for file in $(call rtl_files,demod_part); do sed 's/(\* keep \*) //' $$file > $(KEPT_FAILS_DIR)/rtl/$$(basename $$file); done
 	BLOCK=demod_part MACROS="$(PARTITION_MACROS)" BLACK_BOXES="" BUILD_DIR=$(KEPT_FAILS_DIR) \
-	  RTL_FILES="$(addprefix $(KEPT_FAILS_DIR)/,$(call rtl_files,demod_part))" ABC_PERIOD_PS=8695 \
+	  RTL_FILES="$(addprefix $(KEPT_FAILS_DIR)/rtl/,$(notdir $(call rtl_files,demod_part)))" ABC_PERIOD_PS=8695 \
 	  $(YOSYS) -c flow/lib/synth.tcl -q -l $(KEPT_FAILS_DIR)/synth.log > /dev/null
 	! python3 scripts/count_kept_registers.py $(KEPT_FAILS_DIR)/demod_part/1_synth.v $(KEPT_REGISTERS) \
 	  > $(KEPT_FAILS_DIR)/check.log

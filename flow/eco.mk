@@ -33,7 +33,7 @@ ECO_PART_DIR := $(ECO_DIR)/demod_part
 ECO_TOP_DIR := $(ECO_DIR)/neiva_demod
 
 .PHONY: eco-layouts eco-layout-demod_part eco-layout-neiva_demod eco-images eco-handoff eco-handoff-demod_part
-.PHONY: eco-handoff-neiva_demod eco-own-checks eco-integration-timing
+.PHONY: eco-handoff-neiva_demod eco-own-checks eco-own-checks-fail eco-integration-timing
 ifndef ECO_LAYOUT
 eco-layouts: eco-layout-demod_part eco-layout-neiva_demod eco-images
 
@@ -55,9 +55,12 @@ eco-handoff-demod_part: eco-layout-demod_part
 eco-handoff-neiva_demod: eco-layout-neiva_demod
 	+$(ECO_MAKE) handoff-neiva_demod
 
-# The project's own checks on the release 1.2 layouts.
+# The project's own checks on the release 1.2 layouts, and each of them refusing a bad input there.
 eco-own-checks: eco-handoff
 	+$(ECO_MAKE) -k $(OWN_CHECKS)
+
+eco-own-checks-fail: eco-handoff
+	+$(ECO_MAKE) -k own-checks-fail
 
 # Tables of the integration notes and the partition budgets from the release 1.2 layouts' flat timing.
 eco-integration-timing:

@@ -256,6 +256,13 @@ Each release's own checks ran on its new layouts:
   ``scan-sim`` alone passed: every chain with 0 mismatches, 6,954 shift cycles. The cause of the two build stops
   was not found.
 
+``make eco-own-checks-fail`` (new: ``own-checks-fail`` in release 1.2's inner make) exited 0: each own check
+refused its bad input on the release 1.2 layouts (scan shift, four-state run, flat timing, TopMetal2 spacing,
+floorplan, lane registers, RTL equivalence, hold cells, block picture, flat excerpt). Its lane-register case first
+stopped there, since it wrote its copy of the RTL under the sources' own paths, which in the inner make lie in
+build/eco/src; it now writes the copy by file name, and synthesis without the keep attribute gave 6 lane registers
+against 10, as the case expects.
+
 ``make grade125-footprint`` passed on both levels against the new release 1.2 DEFs (the top: die 3,830.400 x
 3,065.580 um and 190 signal pins equal). ``make grade125-sram-clock-fails`` needed a new expectation: on the new
 release 1.2 partition only ``u_surv`` is clocked after its earliest output register (+0.129 ns; ``u_bm`` -0.009 ns,

@@ -121,7 +121,7 @@ the design off.
 | `make eco-src` | the release RTL and benches copied to `build/eco/src` with the patches of eco/ applied in order (a patch that needs fuzz or offset fails): the settings reload fix, the status copies around resets and the window-time assertion, each with its bench cases |
 | `make proof-settings`, `make proof-settings-fails`, `make settings-cex` | the settings handshake proof on the patched and the release 1.1 module, its failing case, and the counterexample table of tests/cases/settings_proof |
 | `make eco-own-checks`, `make eco-integration-timing` | the project's own checks on the release 1.2 layouts, as `make signoff` runs them, and from their flat timing the integration notes' tables (doc/integration_timing.inc) and the partition port slack table (doc/budgets_slack.inc) |
-| `make own-checks-fail` | each of the project's own checks refusing a bad input |
+| `make own-checks-fail`, `make eco-own-checks-fail` | each of the project's own checks refusing a bad input, on the layouts in `build/LEVEL` and on release 1.2's |
 | `make place`, `make cts-LEVEL`, `make groute-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make size-LEVEL`, `make final-LEVEL` | the flow up to one stage in `build/LEVEL`, for the RTL of rtl/ without the patches (CI places the partition so); each stage reruns only when the content of its inputs changes, and release 1.2's inner make runs the same targets in `build/eco` |
 | `make flat-timing` | timing across both levels in both modes, each corner with each level's parasitics of that corner, the clock-tree targets, the stream ports from the mean arrival at the top's registers and each partition port group in its four contexts |
 | `make flat-excerpt`, `make budgets-slack`, `make integration-timing` | from the flat timing logs: a short excerpt for runs/, the partition port-group slack table of doc/budgets.rst and the clock latency, stream port slack and tolerance tables of doc/integration.rst (the last two with `FLAT_LAYOUTS` naming the layouts) |
@@ -141,7 +141,8 @@ From a clean clone with an empty home folder, `.ci/run` took 9 minutes 12 second
 commit 326c46c 19 minutes 13 seconds beside a fresh-clone `make signoff-grade125` (its partition's sign-off run and
 own checks) and the grade top's `--release` run, at commit 45ba45d 19 minutes 49 seconds with no other long run
 on the machine, and at commit a4d1836 (the SRAM clock trim in) 19 minutes beside a fresh-clone `make
-signoff-grade125` (its top's sign-off run).
+signoff-grade125` (its top's sign-off run). At commit ecbc833 (the layouts of runs/r18_status_copies.rst in) it
+took 16 minutes 45 seconds beside the compact top's release run and the own checks' failing cases.
 
 Build products go to `build/`, which may be a link to a cache folder. The layouts of a5e0065 have not been built
 from an empty build folder; for the grade's previous layouts `make signoff-grade125` took 204 minutes from one
