@@ -330,9 +330,10 @@ What was not run
 - No fresh-clone ``make signoff``, ``make signoff-compact`` or ``make signoff-grade125`` of these layouts, and so no
   comparison of rebuilt layouts with the signed-off ones.
 - ``make compact-groute-trial`` and ``make grade125-trial`` on the new netlists.
-- A stamp comparison of the grade's stages: ``make release-stage-inputs`` covers release 1.2 and the compact
-  layouts only. At 90591f5 it printed ``PASS: release stage inputs: 26 stamps unchanged`` for each of them, so
-  the commits after a5e0065 changed no stage input of those layouts.
+- Nothing else of the release flows. ``make release-stage-inputs`` (release 1.2 and compact) at 90591f5, and
+  ``scripts/release_stage_inputs.sh`` run by hand with the grade's inner make at 78e22b7, each printed ``PASS:
+  release stage inputs: 26 stamps unchanged``, so the commits after a5e0065 changed no stage input of the six
+  layouts.
 - The kit's stricter antenna deck on the tops' GDS.
 
 What is open
