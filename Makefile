@@ -44,11 +44,12 @@ all: eco-handoff
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and changes only when one of them does, so a stage reruns on
-# a change of content and not of date.
+# a change of content and not of date. Makes that run side by side (the sign-off of several configurations, and
+# the recursive makes of their own checks) write the same stamp, the shared sources' among them, so each writes its
+# own temporary file and renames it into place.
 define update_stamp
-	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE,$^); echo "$(STAMP_TEXT)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D) && new=$$(mktemp $@.new.XXXXXX) && { md5sum $(filter-out FORCE,$^); echo "$(STAMP_TEXT)"; } > $$new \
+	  && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SYNTHESIS SETTINGS
@@ -438,21 +439,39 @@ include flow/compact.mk
 include flow/grade125.mk
 
 # SIGN-OFF
-# Release 1.2: both levels from the committed sources and patches, the sign-off tool on each, then the project's
-# own checks on its layouts. The partition's sign-off runs while the top is built; the top's waits for it, since
-# its levels check reads the partition's verdict on the same GDS. Every part runs and leaves its exit status; the
-# target fails if any failed.
+# make signoff signs off every configuration whose figures runs/signoff.csv records, each built from the committed
+# sources in its own build folder:
+#   signoff-base      demod_part, neiva_demod: release 1.1's design (rtl/ without patches) in build/LEVEL
+#   signoff-eco       demod_part_eco, neiva_demod_eco: release 1.2 in build/eco
+#   signoff-compact   demod_part_compact, neiva_demod_compact: release 1.3 in build/compact (flow/compact.mk)
+#   signoff-grade125  demod_part_grade125, neiva_demod_grade125: release 1.4 in build/grade125 (flow/grade125.mk)
+# Each target of the list runs one configuration alone. In each configuration both levels are built, the sign-off
+# tool runs on each, then the project's own checks on its layouts. The partition's sign-off runs while the top is
+# built; the top's waits for it, since its levels check reads the partition's verdict on the same GDS. Every part
+# runs and leaves its exit status; the target fails if any failed.
+#
+# The configurations share one make of SIGNOFF_MAKE_JOBS jobs, each a stage session of 4 or 8 threads, a sign-off
+# run of SIGNOFF_ALL_JOBS (SIGNOFF_JOBS when one configuration runs alone) or a make of own checks. Within a configuration no two makes of its layouts run at once:
+# each inner make walks every stamp of the stages behind its targets.
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_RECORD ?= --record
+SIGNOFF_MAKE_JOBS ?= 4
+SIGNOFF_ALL_JOBS ?= 4
 OWN_CHECKS := scan-sim four-state flat-timing check-tm2-spacing check-floorplan check-kept-registers check-hold-buffers
-.PHONY: signoff signoff-eco-parts signoff-demod_part_eco signoff-neiva_demod_eco signoff-eco-own-checks
+SIGNOFF_BASE_PARTS := demod_part neiva_demod own-checks
+SIGNOFF_ECO_PARTS := demod_part_eco neiva_demod_eco eco-own-checks
+SIGNOFF_COMPACT_PARTS := demod_part_compact neiva_demod_compact compact-own-checks
+SIGNOFF_GRADE125_PARTS := demod_part_grade125 neiva_demod_grade125 grade125-own-checks
+.PHONY: signoff signoff-all-parts signoff-base signoff-base-parts signoff-demod_part signoff-neiva_demod
+.PHONY: signoff-own-checks
+.PHONY: signoff-eco signoff-eco-parts signoff-demod_part_eco signoff-neiva_demod_eco signoff-eco-own-checks
 .PHONY: own-checks own-checks-fail
 
-# $(call signoff_parts,TARGET,PARTS)
+# $(call signoff_parts,TARGET,PARTS,MAKE_JOBS)
 define signoff_parts
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .status,$(2)))
-	$(MAKE) --no-print-directory -j 3 $(1) || true
+	$(MAKE) --no-print-directory -j $(3) $(1) || true
 	status=0; \
 	for part in $(2); do \
 	  result=$$(cat $(SIGNOFF_OUT)/$$part.status 2>/dev/null || echo missing); \
@@ -463,7 +482,31 @@ define signoff_parts
 endef
 
 signoff:
-	$(call signoff_parts,signoff-eco-parts,demod_part_eco neiva_demod_eco eco-own-checks)
+	$(call signoff_parts,signoff-all-parts SIGNOFF_JOBS=$(SIGNOFF_ALL_JOBS),$(SIGNOFF_BASE_PARTS) $(SIGNOFF_ECO_PARTS) $(SIGNOFF_COMPACT_PARTS) \
+	  $(SIGNOFF_GRADE125_PARTS),$(SIGNOFF_MAKE_JOBS))
+
+signoff-all-parts: signoff-base-parts signoff-eco-parts signoff-compact-parts signoff-grade125-parts
+
+# Release 1.1's design: both levels in build/LEVEL, in this make.
+signoff-base:
+	$(call signoff_parts,signoff-base-parts,$(SIGNOFF_BASE_PARTS),3)
+
+signoff-base-parts: signoff-demod_part signoff-neiva_demod signoff-own-checks
+
+signoff-demod_part: final-demod_part gds-demod_part views handoff-demod_part
+	signoff run signoff/demod_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/demod_part; \
+	  echo $$? > $(SIGNOFF_OUT)/demod_part.status
+
+signoff-neiva_demod: final-neiva_demod gds-neiva_demod signoff-demod_part
+	signoff run signoff/neiva_demod.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/neiva_demod; \
+	  echo $$? > $(SIGNOFF_OUT)/neiva_demod.status
+
+signoff-own-checks: handoff-demod_part handoff-neiva_demod
+	$(MAKE) --no-print-directory -k own-checks; echo $$? > $(SIGNOFF_OUT)/own-checks.status
+
+# Release 1.2: both levels in build/eco, in its inner make (flow/eco.mk).
+signoff-eco:
+	$(call signoff_parts,signoff-eco-parts,$(SIGNOFF_ECO_PARTS),3)
 
 signoff-eco-parts: signoff-demod_part_eco signoff-neiva_demod_eco signoff-eco-own-checks
 

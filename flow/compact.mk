@@ -59,7 +59,7 @@ compact-own-checks: handoff-compact
 .PHONY: signoff-compact signoff-compact-parts signoff-demod_part_compact signoff-neiva_demod_compact
 .PHONY: signoff-compact-own-checks
 signoff-compact:
-	$(call signoff_parts,signoff-compact-parts,demod_part_compact neiva_demod_compact compact-own-checks)
+	$(call signoff_parts,signoff-compact-parts,$(SIGNOFF_COMPACT_PARTS),3)
 
 signoff-compact-parts: signoff-demod_part_compact signoff-neiva_demod_compact signoff-compact-own-checks
 

@@ -40,7 +40,9 @@ eco-layouts: eco-layout-demod_part eco-layout-neiva_demod eco-images
 eco-layout-demod_part: eco-src
 	+$(ECO_MAKE) final-demod_part gds-demod_part views
 
-eco-layout-neiva_demod: eco-layout-demod_part
+# The top's inner make starts once the partition's hand-off is written, so that no two inner makes walk the
+# partition's stamps at once.
+eco-layout-neiva_demod: eco-handoff-demod_part
 	+$(ECO_MAKE) final-neiva_demod gds-neiva_demod
 
 eco-images: eco-layout-neiva_demod

@@ -113,7 +113,7 @@ grade125-own-checks: handoff-grade125
 .PHONY: signoff-grade125 signoff-grade125-parts signoff-demod_part_grade125 signoff-neiva_demod_grade125
 .PHONY: signoff-grade125-own-checks
 signoff-grade125:
-	$(call signoff_parts,signoff-grade125-parts,demod_part_grade125 neiva_demod_grade125 grade125-own-checks)
+	$(call signoff_parts,signoff-grade125-parts,$(SIGNOFF_GRADE125_PARTS),3)
 
 signoff-grade125-parts: signoff-demod_part_grade125 signoff-neiva_demod_grade125 signoff-grade125-own-checks
 

@@ -1,5 +1,9 @@
 include = "signoff/demod_part.limits.toml"
 design = "designs/demod_part.json"
+# The rtl check's proof over the release 1.2 netlist took 540 s alone and over 2,400 s with other runs beside it
+# (runs/r14_settings_eco.rst), and make signoff runs this configuration beside three others; every tool time-out
+# is doubled, as in release 1.2. No bar changes.
+patience = 2
 
 [files]
 synth = "build/demod_part/1_synth.v"
