@@ -270,6 +270,15 @@ PART_DIR := $(BUILD_DIR)/demod_part
 $(eval $(call back_end,demod_part,,))
 $(eval $(call back_end,neiva_demod,$(PARTITION_VIEWS)/latency_slow.txt,$(PART_DIR)/final.gds))
 
+# DRIVE ECO OF RELEASE 1.1'S PARTITION
+# In this make only (not in a derivative's or release 1.2's inner make), the partition's sizing stage ends with
+# the drive ECO of release 1.2's top (flow/eco/drive_eco.tcl), which mends the slew and capacitance violations
+# that its extraction shows.
+ifeq ($(ECO_LAYOUT)$(FLOW_VARIANT),)
+$(BUILD_DIR)/demod_part/10_size.stamp: flow/eco/size_drive.sh flow/eco/drive_eco.tcl flow/lib/drive_repair.tcl
+$(BUILD_DIR)/demod_part/10_size.odb: SIZE_COMMAND = flow/eco/size_drive.sh $(OPENROAD_ROUTE)
+endif
+
 handoff: eco-handoff
 synth: synth-demod_part synth-neiva_demod
 place: place-demod_part place-neiva_demod

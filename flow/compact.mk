@@ -54,8 +54,9 @@ compact-own-checks: handoff-compact
 
 # SIGN-OFF
 # The derivative's layouts from the committed sources, the sign-off tool on each level, then the own checks, as
-# make signoff does for release 1.2: the partition's sign-off runs while the top is built, and the top's waits for
-# it, since its levels check reads the partition's verdict.
+# make signoff-eco does for release 1.2: the partition's sign-off runs while the top is built, and the top's waits
+# for it, since its levels check reads the partition's verdict. make signoff runs these parts beside the other
+# configurations'.
 .PHONY: signoff-compact signoff-compact-parts signoff-demod_part_compact signoff-neiva_demod_compact
 .PHONY: signoff-compact-own-checks
 signoff-compact:

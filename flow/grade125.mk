@@ -108,8 +108,9 @@ grade125-own-checks: handoff-grade125
 
 # SIGN-OFF
 # The grade's layouts from the committed sources, the sign-off tool on each level, then the own checks, as make
-# signoff does for release 1.2: the partition's sign-off runs while the top is built, and the top's waits for it,
-# since its levels check reads the partition's verdict.
+# signoff-eco does for release 1.2: the partition's sign-off runs while the top is built, and the top's waits for
+# it, since its levels check reads the partition's verdict. make signoff runs these parts beside the other
+# configurations'.
 .PHONY: signoff-grade125 signoff-grade125-parts signoff-demod_part_grade125 signoff-neiva_demod_grade125
 .PHONY: signoff-grade125-own-checks
 signoff-grade125:
@@ -220,6 +221,13 @@ integration-timing-grade125: scripts/flat_excerpt.py
 # The constraints of each mode in the hand-off folder come from the grade's own.
 $(foreach level,demod_part neiva_demod,$(foreach mode,$(HANDOFF_MODES),\
   $(eval $(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc: constraints/grade125/$(level)/$(mode).sdc)))
+
+# DRIVE ECO OF THE PARTITION
+# The sizing rounds judge setup and hold only. The partition's sizing stage ends with the drive ECO of release
+# 1.2's top (flow/eco/drive_eco.tcl), which mends the slew and capacitance violations that its extraction shows
+# (flow/grade125/size_drive.sh).
+$(BUILD_DIR)/demod_part/10_size.stamp: flow/grade125/size_drive.sh flow/eco/drive_eco.tcl flow/lib/drive_repair.tcl
+$(BUILD_DIR)/demod_part/10_size.odb: override SIZE_COMMAND = flow/grade125/size_drive.sh 8
 endif
 
 # The same groups on both levels of the grade and of release 1.2. Release 1.2's layouts are read as they are, at
@@ -256,6 +264,7 @@ ifeq ($(FLOW_VARIANT)$(ECO_LAYOUT),)
 release-stage-inputs:
 	STAGE_FOLDERS="demod_part neiva_demod" STAGE_MAKE='$(ECO_MAKE)' scripts/release_stage_inputs.sh $(ECO_DIR)
 	STAGE_FOLDERS="demod_part neiva_demod" STAGE_MAKE='$(COMPACT_MAKE)' scripts/release_stage_inputs.sh $(COMPACT_DIR)
+
 endif
 
 # FOOTPRINT

@@ -348,10 +348,17 @@ def main():
                 with open(config, "w") as stream:
                     stream.write(f'`verilator_config\nhier_block -module "{arguments.partition}"\n')
                 options = ["--hierarchical", config]
-            run(["verilator", "--binary", "--timing", "-j", "4", "--output-split", "5000", "-MAKEFLAGS",
+            # Verilator's makefile for a hierarchical build gives one rule both the block's wrapper and its
+            # makefile as targets, so a parallel make can run that Verilation twice at once, and the link then
+            # misses the block's symbols. Its make runs one job, outside the caller's make and its job slots;
+            # the Verilation itself keeps four threads.
+            environment = {key: value for key, value in os.environ.items()
+                           if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+            run(["verilator", "--binary", "--timing", "--verilate-jobs", "4",
+                 "--build-jobs", "1" if partitions else "4", "--output-split", "5000", "-MAKEFLAGS",
                  "OPT_FAST=-O1 OPT_SLOW=-O0", "--top-module", "scan_shift_tb", "-Mdir", os.path.join(work, "obj"),
                  "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique", "-O1",
-                 *options, *sources], os.path.join(work, "build.log"))
+                 *options, *sources], os.path.join(work, "build.log"), environment)
             with open(digest_file, "w") as stream:
                 stream.write(digest)
 

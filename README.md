@@ -105,7 +105,9 @@ the design off.
 | `.ci/run` (runs `make ci`) | the test command, in three lanes side by side within 15 threads: `signoff run --only lock,design,bench,coverage,mutants` on both release levels; the model self-test, the RTL equivalence with the frozen modules, and for release 1.2 the patches applied, `signoff run --only lock,design,bench` on both release 1.2 configurations (their benches include the status and gap cases) and the handshake proof; `demod_part` placed at CI effort with its constraint, macro and supply checks in both modes, the floorplan check and the lane-register count, and `signoff run --early` on its placement and on the top's netlist with the partition's views from that placement; for release 1.3 `signoff run --only lock,design` on both compact configurations (their benches are release 1.2's), the compact partition placed at CI effort with its floorplan check, and `signoff run --early` on both compact levels in the same way; for release 1.4 the grade's patches applied, `signoff run --only lock,design,bench,coverage,mutants` on both grade configurations, the grade partition placed at CI effort with its floorplan check, and `signoff run --early` on both grade levels. Each part leaves its log and exit status in `build/ci`, and the logs of failed parts are printed |
 | `make` or `make handoff` | release 1.2: both levels synthesized from `build/eco/src` and laid out in `build/eco/LEVEL` with the release's stage rules (an inner make, flow/eco.mk), and their hand-off views in `build/eco/handoff/LEVEL/`: GDS, abstract LEF, Liberty at slow, typical and fast (each from its corner's parasitics), netlists, SPEF per corner and SDC per mode (doc/handoff.rst) |
 | `make eco-layouts`, `make eco-images` | the release 1.2 layouts alone, and their pictures |
-| `make signoff` | everything `make` builds, `signoff run --record` on `demod_part_eco` (while the top is built) and then on `neiva_demod_eco`, and the project's own checks on the release 1.2 layouts (`make eco-own-checks`: scan shift, four-state run, flat timing, TopMetal2 spacing, floorplan, lane registers, hold and delay cells); `make signoff SIGNOFF_RECORD=--release` runs sign-off with the release bars instead |
+| `make signoff` | every configuration whose figures runs/signoff.csv records, each from the committed sources in its own build folder, in one make of 4 jobs (`SIGNOFF_MAKE_JOBS`) with sign-off runs of 4 (`SIGNOFF_ALL_JOBS`): `make signoff-base` (`demod_part` and `neiva_demod`: release 1.1's design, the RTL of rtl/ without the patches, laid out in `build/LEVEL`), `make signoff-eco` (release 1.2), `make signoff-compact` (release 1.3) and `make signoff-grade125` (release 1.4). In each, `signoff run --record` on the partition while the top is built, then on the top, and the project's own checks on its layouts; the target prints the exit status of all twelve parts and fails if any failed. `make signoff SIGNOFF_RECORD=--release` runs sign-off with the release bars instead |
+| `make signoff-eco` | everything `make` builds, `signoff run --record` on `demod_part_eco` (while the top is built) and then on `neiva_demod_eco`, and the project's own checks on the release 1.2 layouts (`make eco-own-checks`: scan shift, four-state run, flat timing, TopMetal2 spacing, floorplan, lane registers, hold and delay cells); `SIGNOFF_RECORD=--release` as for `make signoff` |
+| `make signoff-base` | both levels of release 1.1's design in `build/LEVEL` and their hand-off views in `build/handoff/LEVEL/`, `signoff run --record` on `demod_part` and then `neiva_demod`, and the own checks on those layouts (`make own-checks`) |
 | `make compact`, `make handoff-compact` | release 1.3: both levels of the compact derivative in `build/compact/LEVEL` (synthesis of release 1.2's sources, then the release stages with the settings of flow/compact), and their hand-off views in `build/compact/handoff/LEVEL/` |
 | `make signoff-compact` | everything `make compact` builds, `signoff run --record` on `demod_part_compact` and then `neiva_demod_compact`, and the own checks on the compact layouts (`make compact-own-checks`); `SIGNOFF_RECORD=--release` as for `make signoff` |
 | `make compact-groute-trial` | the compact partition placed and routed globally, with the router's report, usage over capacity per layer in the lane and matched-filter region and a congestion and density map (`build/compact/demod_part/groute_trial/`) |
