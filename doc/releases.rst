@@ -68,7 +68,12 @@ ns and stay at 5.5 ns.
    :width: 480px
    :alt: the speed grade's block with its four partitions, from its GDS
 
-What is open in release 1.4 are the source items of release 1.2 below; no target of the grade is open.
+What is open in release 1.4: built from an empty build folder by ``make signoff`` on this machine
+(runs/r19_make_signoff.rst), the grade partition is not the recorded layout (setup +0.032 ns against +0.205 ns,
+hold +0.087 ns against +0.101 ns) and fails sign-off's electrical check on one register output (302.8 fF against
+300 fF), and the grade top's levels check fails behind it; where the two builds part was not found. The drive
+ECO that cleared that pin left ``scan_out[0]`` 0.013 ns short of its output budget and is not in the grade's
+rules. The source items of release 1.2 below are open too.
 
 Release 1.3: compact derivative
 -------------------------------
@@ -293,7 +298,12 @@ gatesim on the synthesised and final netlists, DRC 3 of 3 and LVS, setup +0.057 
 ``make signoff`` from a fresh clone of c3ca692 with an empty build folder gave SIGNOFF PASS at both levels in one
 invocation, with every own check passing, and wrote the same figures as the committed records. Release 1.1 stays
 signed off; its layouts are rebuilt and signed off by ``make signoff`` in a clone of c3ca692, since the release
-partition's placement density has changed since.
+partition's placement density has changed since. In this tree, ``make signoff-base`` (part of ``make signoff``)
+lays release 1.1's design out with the current stage rules in build/LEVEL as the configurations ``demod_part``
+and ``neiva_demod``. From an empty build folder it failed sign-off's electrical check at the partition on two
+pins and the top's levels check behind it (runs/r19_make_signoff.rst); the partition's sizing stage now ends
+with the drive ECO, and the run that tried it is open. runs/signoff.csv keeps release 1.1's figures for these
+two configurations.
 
 Release 1.1's figures follow, with timing at the slow corner unless a corner is named. The own checks' full
 figures are in runs/r12_release.rst, since its layouts are release 1.0's.

@@ -222,12 +222,6 @@ integration-timing-grade125: scripts/flat_excerpt.py
 $(foreach level,demod_part neiva_demod,$(foreach mode,$(HANDOFF_MODES),\
   $(eval $(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc: constraints/grade125/$(level)/$(mode).sdc)))
 
-# DRIVE ECO OF THE PARTITION
-# The sizing rounds judge setup and hold only. The partition's sizing stage ends with the drive ECO of release
-# 1.2's top (flow/eco/drive_eco.tcl), which mends the slew and capacitance violations that its extraction shows
-# (flow/grade125/size_drive.sh).
-$(BUILD_DIR)/demod_part/10_size.stamp: flow/grade125/size_drive.sh flow/eco/drive_eco.tcl flow/lib/drive_repair.tcl
-$(BUILD_DIR)/demod_part/10_size.odb: override SIZE_COMMAND = flow/grade125/size_drive.sh 8
 endif
 
 # The same groups on both levels of the grade and of release 1.2. Release 1.2's layouts are read as they are, at

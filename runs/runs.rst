@@ -469,3 +469,21 @@ corners. Overflow and DRC are not measured before routing.
      - 0
      - 0 (sign-off decks, 3 of 3)
      - 138,254 um2 of cells; SIGNOFF PASS in both runs; 1,024 cycles a window, 122,070 bursts/s
+   * - r19_make_signoff (first run)
+     - all eight configurations
+     - ``make signoff`` from an empty build folder at 1f1a606, 194 min; releases 1.2 and 1.3 SIGNOFF PASS with the recorded figures
+     - +0.038 / +0.304 (1.2), +0.179 / +0.169 (1.3), +0.032 grade partition, +0.157 release 1.1 partition
+     - 0
+     - +0.052 (1.2), +0.081 (1.3), +0.087 (grade partition), +0.100 (release 1.1 partition)
+     - 0
+     - 0 where DRC ran
+     - SIGNOFF FAIL: grade partition electrical (302.8 fF), release 1.1 partition electrical (2 pins), both tops levels
+   * - r19_make_signoff (second run)
+     - demod_part (grade, release 1.1)
+     - from the sizing stage with the drive ECO at c6a4ead
+     - -0.013 (grade, ``scan_out[0]``), +0.132 (release 1.1)
+     - -0.013 (grade)
+     - +0.107 (grade), +0.099 (release 1.1)
+     - 0
+     - not run (release 1.1: sign-off started before the GDS was written)
+     - SIGNOFF FAIL at both; the grade's drive ECO taken out again

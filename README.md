@@ -65,8 +65,16 @@ check targets only. They were first declared at 273ad9d, 94b0ad3 and 9983920 (re
 find stale during and after a reset, a window-time assertion that stopped the simulation on a window with a legal
 input gap, and timing views and flat timing at nominal parasitics at every corner (doc/releases.rst). The
 functional ECO's rules and scripts that built the first release 1.2 (flow/func_eco.mk, flow/lib/func_eco*,
-scripts/eco_netlist_patch.py) stay in the tree outside the build and CI, and run at 273ad9d. No fresh-clone build
-of these layouts has been run.
+scripts/eco_netlist_patch.py) stay in the tree outside the build and CI, and run at 273ad9d.
+
+From an empty build folder, one `make signoff` (commit 1f1a606, runs/r19_make_signoff.rst) rebuilt releases 1.2
+and 1.3 with SIGNOFF PASS at both levels and every figure of runs/signoff.csv. It does not pass as a whole:
+release 1.4's partition, rebuilt so, is not the recorded layout (setup +0.032 ns against +0.205 ns) and failed
+electrical on one register output (302.8 fF against 300 fF), and release 1.1's design, laid out by this tree's
+stage rules, failed electrical on two pins (0.5955 ns against 0.5952 ns, 300.4 fF against 300 fF); each top's
+levels check failed behind its partition. Release 1.1's partition now ends its sizing stage with the drive ECO,
+which cleared those pins in a second run; that run's sign-off started before the new GDS was written and is open
+(runs/r19_make_signoff.rst, What is open).
 
 ## What the checks leave out
 
@@ -146,7 +154,7 @@ on the machine, and at commit a4d1836 (the SRAM clock trim in) 19 minutes beside
 signoff-grade125` (its top's sign-off run). At commit ecbc833 (the layouts of runs/r18_status_copies.rst in) it
 took 16 minutes 45 seconds beside the compact top's release run and the own checks' failing cases.
 
-Build products go to `build/`, which may be a link to a cache folder. The layouts of a5e0065 have not been built
-from an empty build folder; for the grade's previous layouts `make signoff-grade125` took 204 minutes from one
-(runs/r17_sram_clock.rst). In runs/r18_status_copies.rst, with other runs beside it, the release 1.2 partition's
-record run took 45 minutes at `-j 4`.
+Build products go to `build/`, which may be a link to a cache folder. From an empty one, `make signoff` of all
+eight configurations took 194 minutes on 15 cores (runs/r19_make_signoff.rst); the four partitions reached their
+final databases in about an hour. At commit c6a4ead `.ci/run` took 20 minutes 36 seconds beside two sign-off
+builds.
