@@ -205,9 +205,10 @@ $(BUILD_DIR)/$(1)/10_size.odb: $(BUILD_DIR)/$(1)/10_size.stamp
 # Final database, netlist, DEF, SDC and extracted parasitics.
 $(BUILD_DIR)/$(1)/final.stamp: $(BUILD_DIR)/$(1)/10_size.odb flow/lib/final.tcl $(call variant_hooks,$(1),final.tcl) $(FLOW_LIB) constraints/$(1)/func.sdc $(call variant_sdc,$(1)) FORCE
 	$$(update_stamp)
-$(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.stamp
+# The session writes every file of the list, so they are one grouped target: a rule of their own without a recipe
+# would not make the GDS, which reads the DEF, follow a new final stage.
+$(addprefix $(BUILD_DIR)/$(1)/,final.odb final.def final.v final_pg.v final.sdc final.spef) &: $(BUILD_DIR)/$(1)/final.stamp
 	BLOCK=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/lib/final.tcl > $(BUILD_DIR)/$(1)/final.log 2>&1
-$(BUILD_DIR)/$(1)/final.spef $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/final.sdc: $(BUILD_DIR)/$(1)/final.odb
 
 # Parasitics of each corner, scaled from the extraction as sign-off scales it, for the timing views, the flat timing
 # and the routed timing reports.
@@ -293,9 +294,6 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_SESSION = BLOCK=$(1) BUILD_DIR=$(2) HANDOFF_DIR=$(3)/$(1) PARTITION_VIEWS=$(2)/demod_part/views $(OPENROAD) flow/lib/handoff.tcl
 define handoff_views
-# The final stage writes the netlist with supplies beside the plain one.
-$(2)/$(1)/final_pg.v: $(2)/$(1)/final.odb
-
 $(3)/$(1)/$(1).gds: $(2)/$(1)/final.gds
 	mkdir -p $$(@D) && cp $$< $$@
 $(3)/$(1)/$(1).lef: $(2)/$(1)/views/$(1).lef

@@ -11,7 +11,7 @@ GRADE_PATCHES := $(sort $(wildcard patches/grade125/*.patch))
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) FLOW_VARIANT=grade125 \
   DESIGN_demod_part=designs/demod_part_grade125.json DESIGN_neiva_demod=designs/neiva_demod_grade125.json \
   OPENROAD="flow/grade125/openroad.sh 4" OPENROAD_ROUTE="flow/grade125/openroad.sh 8" STA="flow/grade125/sta.sh 4" \
-  SIZE_COMMAND="flow/grade125/size_rounds.sh 8" SIZE_FILES="flow/grade125/size_rounds.sh flow/grade125/size.tcl"
+  SIZE_COMMAND="flow/grade125/size_rounds.sh 8" SIZE_FILES="flow/grade125/size_rounds.sh flow/grade125/size.tcl flow/lib/drive_repair.tcl"
 GRADE_PART_DIR := $(GRADE_DIR)/demod_part
 GRADE_TOP_DIR := $(GRADE_DIR)/neiva_demod
 
