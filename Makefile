@@ -271,13 +271,14 @@ PART_DIR := $(BUILD_DIR)/demod_part
 $(eval $(call back_end,demod_part,,))
 $(eval $(call back_end,neiva_demod,$(PARTITION_VIEWS)/latency_slow.txt,$(PART_DIR)/final.gds))
 
-# DRIVE ECO OF RELEASE 1.1'S PARTITION
-# In this make only (not in a derivative's or release 1.2's inner make), the partition's sizing stage ends with
+# DRIVE ECO OF RELEASE 1.1'S DESIGN
+# In this make only (not in a derivative's or release 1.2's inner make), the sizing stage of both levels ends with
 # the drive ECO of release 1.2's top (flow/eco/drive_eco.tcl), which mends the slew and capacitance violations
-# that its extraction shows.
+# that its extraction shows. Without it, the top failed sign-off's slew limit at an sg13g2_nor4_1 of the m_axis_tlast
+# logic (2.625 ns against 2.507 ns; runs/r20_make_signoff.rst), as release 1.2's top had at an sg13g2_nand3b_1.
 ifeq ($(ECO_LAYOUT)$(FLOW_VARIANT),)
-$(BUILD_DIR)/demod_part/10_size.stamp: flow/eco/size_drive.sh flow/eco/drive_eco.tcl flow/lib/drive_repair.tcl
-$(BUILD_DIR)/demod_part/10_size.odb: SIZE_COMMAND = flow/eco/size_drive.sh $(OPENROAD_ROUTE)
+$(foreach level,demod_part neiva_demod,$(BUILD_DIR)/$(level)/10_size.stamp): flow/eco/size_drive.sh flow/eco/drive_eco.tcl flow/lib/drive_repair.tcl
+$(foreach level,demod_part neiva_demod,$(BUILD_DIR)/$(level)/10_size.odb): SIZE_COMMAND = flow/eco/size_drive.sh $(OPENROAD_ROUTE)
 endif
 
 handoff: eco-handoff
