@@ -68,12 +68,15 @@ ns and stay at 5.5 ns.
    :width: 480px
    :alt: the speed grade's block with its four partitions, from its GDS
 
-What is open in release 1.4: built from an empty build folder by ``make signoff`` on this machine
-(runs/r19_make_signoff.rst), the grade partition is not the recorded layout (setup +0.032 ns against +0.205 ns,
-hold +0.087 ns against +0.101 ns) and fails sign-off's electrical check on one register output (302.8 fF against
-300 fF), and the grade top's levels check fails behind it; where the two builds part was not found. The drive
-ECO that cleared that pin left ``scan_out[0]`` 0.013 ns short of its output budget and is not in the grade's
-rules. The source items of release 1.2 below are open too.
+Release 1.4's layouts as the tree now builds them: since commit 6af59b7 each sizing round of the grade partition
+also counts the slew and capacitance violations of its own extraction and gives their drivers a larger drive
+(flow/grade125/demod_part/hooks/size.tcl), since a grade partition built from an empty folder had failed sign-off's
+electrical check on one register output (302.8 fF against 300 fF; runs/r19_make_signoff.rst). One ``make signoff``
+from an empty build folder at 6af59b7 gave SIGNOFF PASS at both grade levels in its ``--record`` runs (partition
++0.235 / +0.102 ns, top +0.092 / +0.069 ns) and every grade own check passed (runs/r20_make_signoff.rst); the
+figures above are those of the layouts declared at a5e0065 (runs/r18_status_copies.rst), and no ``--release``
+run has been made on the new ones. What is open in release 1.4: the tree stage's ``optimize_mirroring`` does not
+repeat itself from the same database, so a build from an empty folder need not repeat a recorded layout. The source items of release 1.2 below are open too.
 
 Release 1.3: compact derivative
 -------------------------------
@@ -267,7 +270,10 @@ What is open in release 1.2 (runs/r18_status_copies.rst, What is open):
   ``ring_rst_n`` during which two bursts leave.
 - The bench never saw a frame at the 3rd ``ring_clk`` edge after ``ring_rst_n`` go untaken, so that branch of its
   check is unexercised.
-- No fresh-clone build of these layouts has been run.
+- A build from an empty folder need not repeat these layouts: the tree stage's ``optimize_mirroring`` does not
+  repeat itself from the same database. ``make signoff`` from an empty folder at 1f1a606 repeated every recorded
+  figure (runs/r19_make_signoff.rst); at 6af59b7 it built another partition layout (+0.097 / +0.081 ns) and top
+  (+0.248 / +0.055 ns), both with SIGNOFF PASS in their ``--record`` runs (runs/r20_make_signoff.rst).
 
 Release 1.1
 -----------
@@ -300,10 +306,13 @@ invocation, with every own check passing, and wrote the same figures as the comm
 signed off; its layouts are rebuilt and signed off by ``make signoff`` in a clone of c3ca692, since the release
 partition's placement density has changed since. In this tree, ``make signoff-base`` (part of ``make signoff``)
 lays release 1.1's design out with the current stage rules in build/LEVEL as the configurations ``demod_part``
-and ``neiva_demod``. From an empty build folder it failed sign-off's electrical check at the partition on two
-pins and the top's levels check behind it (runs/r19_make_signoff.rst); the partition's sizing stage now ends
-with the drive ECO, and the run that tried it is open. runs/signoff.csv keeps release 1.1's figures for these
-two configurations.
+and ``neiva_demod``. From an empty build folder at 1f1a606 it failed sign-off's electrical check at the partition
+on two pins and the top's levels check behind it (runs/r19_make_signoff.rst); the partition's sizing stage now
+ends with the drive ECO, and at 6af59b7 the partition gave SIGNOFF PASS (+0.132 / +0.099 ns) in one ``make signoff``
+from an empty build folder, while the top failed sign-off's slew limit on two pins (2.625 ns against 2.507 ns);
+the top's sizing stage now ends with the drive ECO as well (commit 31e6156), and rebuilt from that stage it gave
+SIGNOFF PASS (+0.203 / +0.048 ns) (runs/r20_make_signoff.rst). runs/signoff.csv holds that
+run's figures for these two configurations; release 1.1's own are in runs/r13_release_1_1.rst.
 
 Release 1.1's figures follow, with timing at the slow corner unless a corner is named. The own checks' full
 figures are in runs/r12_release.rst, since its layouts are release 1.0's.

@@ -487,3 +487,12 @@ corners. Overflow and DRC are not measured before routing.
      - 0
      - not run (release 1.1: sign-off started before the GDS was written)
      - SIGNOFF FAIL at both; the grade's drive ECO taken out again
+   * - r20_make_signoff
+     - all eight configurations
+     - ``make signoff`` from an empty build folder at 6af59b7: final stage files one grouped target, grade partition sizing rounds repairing slew and capacitance; 217 min; release 1.1's top then rebuilt from its sizing stage with the drive ECO at 31e6156
+     - +0.132 / +0.203 (release 1.1's design), +0.097 / +0.248 (1.2), +0.179 / +0.169 (1.3), +0.235 / +0.092 (1.4)
+     - 0
+     - +0.099 / +0.048 (release 1.1's design), +0.081 / +0.055 (1.2), +0.081 / +0.072 (1.3), +0.102 / +0.069 (1.4)
+     - 0
+     - 0 (sign-off decks, 3 of 3, at every level)
+     - SIGNOFF PASS at 7 of 8 in the run (release 1.1's top FAIL electrical, slew 2.625 ns on 2 pins), then at the rebuilt release 1.1 top; own checks pass in all four configurations

@@ -17,10 +17,11 @@ open points are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and measured results
 
-Every figure is release 1.2's, measured on its layouts by the runs of runs/r18_status_copies.rst: `signoff run
---record` and then `--release` on `demod_part_eco` and `neiva_demod_eco`, whose record runs wrote runs/signoff.csv,
-and the own checks (`make eco-own-checks`), whose flat timing reads each level's parasitics of its corner. Timing
-is at the slow corner unless a corner is named.
+Every figure is release 1.2's, measured on its declared layouts by the runs of runs/r18_status_copies.rst:
+`signoff run --record` and then `--release` on `demod_part_eco` and `neiva_demod_eco`, and the own checks (`make
+eco-own-checks`), whose flat timing reads each level's parasitics of its corner. Timing is at the slow corner
+unless a corner is named. runs/signoff.csv now holds the figures of the `make signoff` run of
+runs/r20_make_signoff.rst, which rebuilt release 1.2 as another layout (Releases, below).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -53,28 +54,35 @@ is at the slow corner unless a corner is named.
 
 | Release | What it is | Commit | Verdict | Record |
 |---|---|---|---|---|
-| 1.4 | 125 MHz speed grade of release 1.2 on its outline and pins (patches/grade125), with the partition's SRAM clock chains trimmed on routed arrivals | a5e0065 | SIGNOFF PASS at both grade levels (record and release runs) | [runs/r18_status_copies.rst](runs/r18_status_copies.rst), [runs/r16_grade125.rst](runs/r16_grade125.rst) |
+| 1.4 | 125 MHz speed grade of release 1.2 on its outline and pins (patches/grade125), with the partition's SRAM clock chains trimmed on routed arrivals | a5e0065; sizing rounds of the partition since 6af59b7 | SIGNOFF PASS at both grade levels (record and release runs) on a5e0065's layouts; SIGNOFF PASS at both in the record runs of `make signoff` at 6af59b7 on the layouts built since | [runs/r20_make_signoff.rst](runs/r20_make_signoff.rst), [runs/r18_status_copies.rst](runs/r18_status_copies.rst), [runs/r16_grade125.rst](runs/r16_grade125.rst) |
 | 1.3 | compact derivative: release 1.2's design laid out again at 62% starting utilization | a5e0065 | SIGNOFF PASS at both compact levels (record and release runs) | [runs/r18_status_copies.rst](runs/r18_status_copies.rst), [runs/r15_compact.rst](runs/r15_compact.rst) |
 | 1.2 | release 1.1's design with the settings reload fix, the status copies around resets and the window-time assertion mended, laid out from its sources | a5e0065 | SIGNOFF PASS at both levels (record and release runs) | [runs/r18_status_copies.rst](runs/r18_status_copies.rst) |
 | 1.1 | release 1.0's layouts, with the partition's own bench and antenna areas in the abstracts | c3ca692 | SIGNOFF PASS at both levels with the release bars, and in one `make signoff` from a fresh clone | [runs/r13_release_1_1.rst](runs/r13_release_1_1.rst) |
 | 1.0 | the first release build of both levels | 14df40b | not signed off: SIGNOFF FAIL on the partition's mutant score (24 of 30 against 26) and on the top's levels check with it | [runs/r12_release.rst](runs/r12_release.rst) |
 
-Releases 1.2 to 1.4 are the stage inputs of a5e0065; the commits after it add sign-off records, documents and
-check targets only. They were first declared at 273ad9d, 94b0ad3 and 9983920 (release 1.2 then an ECO on release
-1.1's databases), and those layouts hold three faults that the sources now mend: status copies that a read could
+Releases 1.2 to 1.4 were declared on the stage inputs of a5e0065. They were first declared at 273ad9d, 94b0ad3
+and 9983920 (release 1.2 then an ECO on release 1.1's databases), and those layouts hold three faults that the sources now mend: status copies that a read could
 find stale during and after a reset, a window-time assertion that stopped the simulation on a window with a legal
 input gap, and timing views and flat timing at nominal parasitics at every corner (doc/releases.rst). The
 functional ECO's rules and scripts that built the first release 1.2 (flow/func_eco.mk, flow/lib/func_eco*,
-scripts/eco_netlist_patch.py) stay in the tree outside the build and CI, and run at 273ad9d.
+scripts/eco_netlist_patch.py) stay in the tree outside the build and CI, and run at 273ad9d. The commits after
+a5e0065 add sign-off records, documents and check targets, and at 6af59b7 the grade partition's sizing rounds
+(below), which change release 1.4's stage inputs from the partition's sizing stage on.
 
-From an empty build folder, one `make signoff` (commit 1f1a606, runs/r19_make_signoff.rst) rebuilt releases 1.2
-and 1.3 with SIGNOFF PASS at both levels and every figure of runs/signoff.csv. It does not pass as a whole:
-release 1.4's partition, rebuilt so, is not the recorded layout (setup +0.032 ns against +0.205 ns) and failed
-electrical on one register output (302.8 fF against 300 fF), and release 1.1's design, laid out by this tree's
-stage rules, failed electrical on two pins (0.5955 ns against 0.5952 ns, 300.4 fF against 300 fF); each top's
-levels check failed behind its partition. Release 1.1's partition now ends its sizing stage with the drive ECO,
-which cleared those pins in a second run; that run's sign-off started before the new GDS was written and is open
-(runs/r19_make_signoff.rst, What is open).
+From an empty build folder, one `make signoff` at commit 6af59b7 (runs/r20_make_signoff.rst) gave SIGNOFF PASS at
+seven of the eight configurations and passed every own check; release 1.1's top failed sign-off's slew limit on two pins (2.625 ns against 2.507 ns at an sg13g2_nor4_1). Its sizing stage now ends with
+the drive ECO, as its partition's and release 1.2's top's do (commit 31e6156); rebuilt from that stage in the same
+clone, it gave SIGNOFF PASS and its own checks passed. No run of all eight from an empty folder has been made at
+31e6156.
+
+That run's layouts are not all the recorded ones: the tree stage's `optimize_mirroring` (flow/lib/cts_repair.tcl) does not
+repeat itself from the same database, so a build may part from a record there. In that run release 1.2's partition
+came out at +0.097 / +0.081 ns against its declared +0.038 / +0.052 ns, and its top at +0.248 / +0.055 ns against
++0.304 / +0.067 ns, both with SIGNOFF PASS; release 1.3 repeated every recorded figure. Release 1.4's partition
+sizing rounds now also repair slew and capacitance on their own extraction (commit 6af59b7), so its stage inputs
+are no longer a5e0065's; its new layouts (partition +0.235 / +0.102 ns, top +0.092 / +0.069 ns) are signed off by
+that run's `--record` runs, and no `--release` run has been made on them. runs/signoff.csv holds that run's figures
+for all eight configurations, release 1.1's top's from its rebuild.
 
 ## What the checks leave out
 
@@ -155,6 +163,7 @@ signoff-grade125` (its top's sign-off run). At commit ecbc833 (the layouts of ru
 took 16 minutes 45 seconds beside the compact top's release run and the own checks' failing cases.
 
 Build products go to `build/`, which may be a link to a cache folder. From an empty one, `make signoff` of all
-eight configurations took 194 minutes on 15 cores (runs/r19_make_signoff.rst); the four partitions reached their
-final databases in about an hour. At commit c6a4ead `.ci/run` took 20 minutes 36 seconds beside two sign-off
-builds.
+eight configurations took 217 minutes on 15 cores at commit 6af59b7 (runs/r20_make_signoff.rst), and 194 minutes at
+1f1a606 (runs/r19_make_signoff.rst); the four partitions reached their final databases in about an hour. At commit c6a4ead `.ci/run` took 20 minutes 36 seconds beside two sign-off
+builds. At commit 6af59b7 it took 16 minutes 45 seconds beside `make signoff` of all eight
+configurations, and at 31e6156 15 minutes beside release 1.1's top's sign-off run.
